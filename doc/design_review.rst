@@ -1,0 +1,201 @@
+==========================
+crowberry-rx design review
+==========================
+
+The plan of crowberry-rx was worked through with concrete cases before any
+design work, by readers who had only the requirements and the plan. They
+recomputed its budgets and tried its hazards, and reported only faults they
+could show with a failing case. Each fault below has been fixed in the plan
+and in the specification, and each names the testbench run or flow check
+that covers it. The status says whether that cover is written yet and whether it has run.
+
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 27 18 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R1
+     - The SPI shift logic is released by a two-edge synchronizer on SCK. In
+       mode 0 SCK idles low, so rising edges 1 and 2 sample command bits 7
+       and 6 while the logic is still in reset. Every command is misframed,
+       the first one after ``rst_n`` included.
+     - high
+     - ``spi_cs_n`` high resets the shift logic directly, and it releases
+       while SCK is idle. The specification requires ``spi_cs_n`` high during
+       and 200 ns after ``rst_n`` and 50 ns before the first SCK edge, which
+       the constraints time as recovery.
+     - ``+test=errors`` (back-to-back transactions at 10 MHz, the first
+       right after reset, lead time at its minimum), ``+test=resets``
+     - written, not run
+   * - R2
+     - A one-word write flips the request toggle from 0 to 1. If
+       ``spi_cs_n`` high also reset the toggle, it would snap back to 0 with
+       address and data cleared, and ``clk`` would see a second request that
+       writes 0 to address 0, or a torn write when CS rises within about
+       30 ns. The ADC capture's soft reset would make a phantom zero frame the
+       same way.
+     - high
+     - Crossing state is reset only by the chip reset. Every toggle crossing
+       is reset on both sides together, and the receiver ignores the toggle
+       while the sending side is in reset.
+     - ``+test=errors`` (odd request counts, CS rising within one ``clk``
+       period of the last edge), ``+test=resets`` (ADC capture reset in
+       traffic), ``+test=reset_timing`` (a reset in each cycle of a
+       crossing)
+     - written, not run
+   * - R3
+     - After the two-flop crossing, frames arrive 31, 32 or 33 ``clk``
+       cycles apart. At 50 ppm a 31-cycle gap comes every few hundred
+       samples, 50 to 100 times a block, and a schedule that needs 32 cycles
+       drops or cuts a sample on all four channels each time.
+     - high
+     - Each demodulator schedule starts on the frame strobe and ends within
+       30 cycles, and the frame is held until it is used. The specification
+       states a tolerance of 100 ppm either way.
+     - ``+test=ppm_fast`` and ``+test=ppm_slow``, each decoding error-free
+     - written, not run
+   * - R4
+     - The host starts BIST while channel 0 writes soft bits and the decoder
+       runs. A collar raises ``A_BIST_EN`` next to a functional access, which
+       the macro data sheet forbids, March patterns overwrite live buffers,
+       and afterwards the decoder decodes patterns that the host reads as a
+       payload.
+     - high
+     - BIST starts only while channels, decoder and ADC capture are held in
+       soft reset, else it is refused with a status bit. Collars keep
+       ``A_MEN`` and ``A_BIST_MEN`` low for a cycle around each
+       ``A_BIST_EN`` change. Flags, queue and slots are cleared at the end,
+       and the frame-buffer window reads zero during BIST.
+     - ``+test=mbist`` (refused in traffic, then every macro passes, an
+       injected fail, traffic resumes), and the same run on the final
+       netlist. The collar's guard cycles are also checked in the
+       memory BIST unit test.
+     - written, not run (netlist run planned)
+   * - R5
+     - The loader is at word 120 of channel 1 when channel 1 is reset. Its
+       full flag clears, the load never completes and the decoder hangs. Or
+       the block waits third in the queue, the channel finds a new sync word
+       and refills the half, and the stale entry loads a mixed block that is
+       reported ready.
+     - high
+     - A channel reset removes its queue entries, clears its flags and aborts
+       its load, and the decoder drops the partial block and goes on with the
+       next entry.
+     - ``+test=errors`` (channel reset in the loader's first, middle and last
+       cycles and while the block is queued)
+     - written, not run
+   * - R6
+     - With an early stop, a block that converges after iteration 3 ends on a
+       column half-iteration that wrote 6-bit extrinsics, not decisions. The
+       output pass would pack extrinsic bits as payload (w = 5 - 20 = -15 for
+       d = +1), and "no decision changed" has nothing stored to compare with.
+     - high
+     - No early stop. Decoding always runs eight iterations, and the last
+       half-iteration writes decisions.
+     - ``+test=workload`` (payloads against the reference model), and the
+       decoder unit test on blocks that converge early and blocks that never
+       do
+     - bench run written, not run. Unit test planned.
+   * - R7
+     - A block on air takes over a million cycles and the four decodes about
+       47,000 at one lane, so the decoder is busy about 4% of a run. Averaged
+       over the run its current is a twentieth of decoding, and the IR check
+       passes while the decoder street would exceed 21.6 mV.
+     - high
+     - The virus run prints ``virus_start_ns`` and ``virus_end_ns`` around
+       the four decodes, and power and IR use that window, which the locked
+       limits name.
+     - ``+test=virus``, which also checks that the decoder never idles in the
+       window, and the IR maps
+     - bench run written, not run. IR maps planned.
+   * - R8
+     - Each side of the die carries a 180 um pad cell, a 70 um bond pad and a
+       70 um seal-ring offset. A 2.5 mm die leaves 1.86 mm inside the pads
+       for a 1.9 mm core plus its ring.
+     - high
+     - The die is the core plus 700 um, about 2.65 mm.
+     - the floorplan check in CI, and DRC of the first full pass
+     - planned
+   * - R9
+     - The lane's R' store alone is 3,072 flops, 0.2 mm\ :sup:`2` as scan
+       flops. About 8,200 flops and 24,000 other cells make 0.78 mm\ :sup:`2`
+       before the tree and repair and 0.92 mm\ :sup:`2` after, so a 1.9 mm
+       core would be at 55%. A bank row of 1,610 um with 80 um channels and
+       end margins would leave no room beside it.
+     - medium
+     - The core is sized from the flop count (about 1.95 mm) and recomputed
+       from the first placed area. Banks in a row are 30 um apart, and
+       channels where pins face are 80 um.
+     - the utilization script at RTL freeze, and the overflow of the first
+       global route
+     - planned
+
+The review also noted that the BIST logic and an ungated clock trunk would
+have taken about a third of the idle allowance. That was not counted as a
+fault, but the plan now gates the BIST controller and collars and the SPI
+request side. The idle-ratio script covers it, and it is planned.
+
+
+Found since
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 27 18 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R10
+     - Channel 2 has both buffer halves full and queued when the host resets
+       the decoder. If the reset cleared only the queue, both of the
+       channel's half-full flags would stay set, every later sync word on
+       channel 2 would end as an overflow, and the channel would never
+       deliver a block again until it was reset itself. A slot being written
+       would also stay in the writing state for good, leaving three slots.
+     - high
+     - A decoder reset clears the queue and every channel's half-full flags
+       together, and returns a slot being written to free.
+     - ``+test=resets``, which resets the decoder with blocks waiting and
+       then receives at least three further blocks on every channel
+     - written, not run
+   * - R11
+     - The idle ratio was to be taken against the power of the virus window.
+       At real full load the four decodes take about 48,000 of every
+       1,064,960 cycles, so the decoder is active under 5% of the time, while
+       in the virus window it is active throughout. For example, if the
+       decoder drew as much as the four channels while it runs, the virus
+       window would show almost twice the real full-load power, and a chip
+       whose true ratio is 24% would pass at 12%.
+     - medium
+     - The ratio is taken against four channels receiving at 450 kbaud over a
+       whole block period of sustained traffic (``+test=workload``). The
+       virus window stays for IR drop.
+     - the idle-ratio script on the workload run over a whole block period
+       and on ``+test=idle``
+     - planned
+   * - R12
+     - In capture (``test_mode`` 1, ``scan_en`` 0) every domain runs on
+       ``clk``, so a path such as ``held_wdata`` into the register file
+       becomes a path within one clock. With the functional mode's crossing
+       exceptions (maximum delay, no hold check) it would never be timed for
+       hold, and a hold miss between two separately built trees would
+       corrupt captured values on the tester.
+     - high
+     - The shift mode's constraints give ``scan_en`` no case value and apply
+       none of the crossing exceptions, so capture paths between domains are
+       timed for setup and hold at 25 MHz.
+     - sign-off timing in the shift mode
+     - planned
