@@ -1,0 +1,74 @@
+# crowberry_rx functional mode
+
+# Clocks
+create_clock -name clk -period 8.68 [get_ports clk]
+create_clock -name adc_clk -period 34.72 [get_ports adc_clk]
+create_clock -name spi_sck -period 100.0 [get_ports spi_sck]
+
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -setup 1.042 [get_clocks adc_clk]
+set_clock_uncertainty -setup 3.0 [get_clocks spi_sck]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Mode
+# Test mode off: the clock muxes pass adc_clk and spi_sck, and the reset synchronizers run
+set_case_analysis 0 [get_ports test_mode]
+# Scan enable low: every scan flop takes its functional D input
+set_case_analysis 0 [get_ports scan_en]
+# The tester leaves the scan inputs low outside scan mode, where they carry no data
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+source constraints/board.sdc
+
+# ADC bus, against adc_clk at the pins
+set adc_inputs [get_ports {adc_data[*] adc_frame}]
+set_input_delay -clock adc_clk -max 14.0 $adc_inputs
+set_input_delay -clock adc_clk -min 2.0 $adc_inputs
+
+# SPI, against spi_sck at the pins
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sck -max 40.0 $spi_inputs
+set_input_delay -clock spi_sck -min 0.0 $spi_inputs
+# MISO leaves a falling-edge flop, so the 35 ns budget leaves it half a period less 35 ns.
+set_output_delay -clock spi_sck -max 35.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
+
+# Chip reset
+# rst_n is asynchronous and reaches only the reset synchronizers, so it gets a bound and no hold check
+set_max_delay 8.68 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Interrupt
+# irq is a flop output that the host samples at any time, so it gets a bound and no hold check
+set_max_delay 8.68 -ignore_clock_latency -to [get_ports irq]
+set_false_path -hold -to [get_ports irq]
+
+# ADC capture to clk
+# The held frame is stable for a whole frame before the synchronized toggle lets frame_q load it
+set_max_delay 8.68 -ignore_clock_latency -from [get_cells *.held_frame*] -to [get_clocks clk]
+set_false_path -hold -from [get_cells *.held_frame*] -to [get_clocks clk]
+
+# SPI request to clk
+# Command, address and write data are held from the request toggle until the clk side has taken them
+set spi_held [get_cells {*.held_command* *.held_addr* *.held_wdata*}]
+set_max_delay 8.68 -ignore_clock_latency -from $spi_held -to [get_clocks clk]
+set_false_path -hold -from $spi_held -to [get_clocks clk]
+
+# clk to SPI
+# read_hold is loaded long before the SPI shift register samples it and is held while it shifts,
+# and the chip reset of the SPI crossing state is released while spi_cs_n is high and SCK idle.
+set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
+
+# Synchronizers into clk
+# Each first stage samples a toggle or level from the ADC or SPI side and may go metastable by
+# design. The reset synchronizers name their stages alike, but only the clk-domain ones fed from
+# another clock are matched here.
+set sync_first [get_cells *.sync_stage1*]
+set_max_delay 8.68 -ignore_clock_latency -from [get_clocks {adc_clk spi_sck}] -to $sync_first
+set_false_path -hold -from [get_clocks {adc_clk spi_sck}] -to $sync_first
+
+# ADC capture soft reset
+# The soft reset bit crosses from clk into the adc_clk reset synchronizer, whose first stage may go metastable
+set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks adc_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks adc_clk]
