@@ -1,0 +1,13 @@
+// Output pad, 4 mA
+
+module pad_output (
+  output wire pad,
+  input  wire from_core
+);
+
+  sg13g2_IOPadOut4mA u_cell (
+    .pad(pad),
+    .c2p(from_core)
+  );
+
+endmodule

@@ -1,0 +1,4 @@
+// Simulation model of a kit cell, written for this project
+
+module sg13g2_IOPadVss ();
+endmodule
