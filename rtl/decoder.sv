@@ -48,6 +48,19 @@ module decoder #(
 
   localparam int LANES = DECODER_LANES;
 
+  // Root clock gate
+  // Only the scheduler's queue, flags and gate control run on clk, and so do
+  // the bank wrappers, which gate their own clocks.
+  logic clock_enable;
+  logic gclk;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .scan_en(scan_en),
+    .gclk(gclk)
+  );
+
   // Scheduler
   logic       load_start;
   logic [1:0] load_channel;
@@ -62,6 +75,7 @@ module decoder #(
 
   decoder_scheduler u_scheduler (
     .clk(clk),
+    .gclk(gclk),
     .rst_n(rst_n),
     .chan_rst_n(chan_rst_n),
     .block_done(block_done),
@@ -81,7 +95,8 @@ module decoder #(
     .busy(busy),
     .queue_depth(queue_depth),
     .stall(stall),
-    .busy_cycles(busy_cycles)
+    .busy_cycles(busy_cycles),
+    .clock_enable(clock_enable)
   );
 
   // Loader
@@ -91,7 +106,7 @@ module decoder #(
   logic [31:0] c_wr_data_1;
 
   decoder_loader u_loader (
-    .clk(clk),
+    .clk(gclk),
     .rst_n(rst_n),
     .start(load_start),
     .channel(load_channel),
@@ -118,7 +133,7 @@ module decoder #(
   decoder_sequencer #(
     .LANES(LANES)
   ) u_sequencer (
-    .clk(clk),
+    .clk(gclk),
     .rst_n(rst_n),
     .start(decode_start),
     .lanes_done(&lane_done),
@@ -144,8 +159,9 @@ module decoder #(
       .LANE(lane),
       .LANES(LANES)
     ) u_lane (
-      .clk(clk),
+      .clk(gclk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .half_start(half_start),
       .half(half),
       .rd_valid(lane_rd_valid[lane]),
@@ -166,7 +182,7 @@ module decoder #(
   logic [47:0] out_rd_data_1;
 
   decoder_output u_output (
-    .clk(clk),
+    .clk(gclk),
     .rst_n(rst_n),
     .start(output_start),
     .channel(block_channel),
@@ -207,7 +223,7 @@ module decoder #(
   decoder_steering #(
     .LANES(LANES)
   ) u_steering (
-    .clk(clk),
+    .clk(gclk),
     .rst_n(rst_n),
     .c_wr_valid(c_wr_valid),
     .c_wr_addr(c_wr_addr),
@@ -244,6 +260,11 @@ module decoder #(
     .b_wdata(b_wdata),
     .b_rdata(b_rdata)
   );
+
+  // Nothing may be left asserted towards the banks or the frame buffer when
+  // the root gate closes, because those flops then hold their value.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !clock_enable |-> c_req == '0 && a_req == '0 && b_req == '0 && !fb_wr_valid);
 
   // Banks, BIST bundle order C0 C1 A0 A1 B0 B1
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank

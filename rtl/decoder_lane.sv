@@ -3,7 +3,7 @@
 // one position of eight column codewords; row half-iterations read eight rows
 // group by group and turn each 8 x 8 block around on the way in and again on
 // the way out. Each batch of eight codewords streams in for 64 cycles, is
-// decided in the next eight, and streams out while the next batch comes in.
+// decided in the next 16, and streams out while the next batch comes in.
 
 module decoder_lane
   import decoder_pkg::*;
@@ -13,6 +13,7 @@ module decoder_lane
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        half_start,
   input  logic [3:0]  half,
@@ -127,11 +128,11 @@ module decoder_lane
   end
 
   // Decision steps
-  // Step 0 prepares the pattern pairing, steps 1 to 8 search two patterns
-  // each and step 8 also copies the batch for the output side. The next batch
-  // (or the flush of the last one) starts shifting at step 8.
+  // Step 0 prepares the pattern pairing, steps 1 to 16 search one pattern
+  // each and step 16 also copies the batch for the output side. The next
+  // batch (or the flush of the last one) starts shifting at step 16.
   logic       deciding;
-  logic [3:0] step;
+  logic [4:0] step;
   logic       flush_pending;
   logic       flushing;
   logic [5:0] flush_count;
@@ -146,8 +147,8 @@ module decoder_lane
       step <= '0;
       flush_pending <= in_batch == 3'(BATCHES - 1);
     end else if (deciding) begin
-      step <= step + 4'd1;
-      if (step == 4'd8) begin
+      step <= step + 5'd1;
+      if (step == 5'd16) begin
         deciding <= 1'b0;
         flush_pending <= 1'b0;
       end
@@ -158,7 +159,7 @@ module decoder_lane
     if (!rst_n) begin
       flushing <= 1'b0;
       flush_count <= '0;
-    end else if (deciding && step == 4'd7 && flush_pending) begin
+    end else if (deciding && step == 5'd15 && flush_pending) begin
       flushing <= 1'b1;
       flush_count <= '0;
     end else if (flushing) begin
@@ -171,22 +172,61 @@ module decoder_lane
 
   logic       prepare;
   logic       search;
+  logic [4:0] search_step;
   logic [2:0] pair;
+  logic       member;
   logic       snapshot;
 
-  assign prepare = deciding && step == 4'd0;
-  assign search = deciding && step != 4'd0;
-  assign pair = 3'(step - 4'd1);
-  assign snapshot = deciding && step == 4'd8;
+  assign prepare = deciding && step == 5'd0;
+  assign search = deciding && step != 5'd0;
+  assign search_step = step - 5'd1;
+  assign pair = search_step[3:1];
+  assign member = search_step[0];
+  assign snapshot = deciding && step == 5'd16;
+
+  logic       search_q;
+  logic       search_qq;
+  logic [2:0] pair_q;
+  logic [2:0] pair_qq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_q <= 1'b0;
+      search_qq <= 1'b0;
+      pair_q <= '0;
+      pair_qq <= '0;
+    end else begin
+      search_q <= search && member;
+      search_qq <= search_q;
+      pair_q <= pair;
+      pair_qq <= pair_q;
+    end
+  end
+
+  // Unit register clocks
+  // Each register group of the units loads on one lane-wide condition, so we
+  // gate its clock once here instead of giving every flop an enable.
+  // Order: input, prepare, first member, second member, pair, result, snapshot.
+  logic [6:0] group_enable;
+  logic [6:0] group_clk;
+
+  assign group_enable = {snapshot, search_qq, search_q, search && member, search && !member, prepare, unit_valid};
+
+  for (genvar index = 0; index < 7; index++) begin : g_group_gate
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(group_enable[index]),
+      .scan_en(scan_en),
+      .gclk(group_clk[index])
+    );
+  end
 
   // Store
   logic            store_shift;
   logic [7:0]      unit_sign;
   logic [7:0][4:0] unit_magnitude;
-  logic [7:0][5:0] lookup_first;
-  logic [7:0][5:0] lookup_second;
-  logic [7:0][4:0] found_first;
-  logic [7:0][4:0] found_second;
+  logic [7:0][5:0] lookup;
+  logic [7:0][4:0] found;
   logic            tail_valid;
   logic [7:0]      tail_sign;
   logic [7:0][4:0] tail_magnitude;
@@ -203,14 +243,13 @@ module decoder_lane
   decoder_store u_store (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .shift(store_shift),
     .in_valid(unit_valid),
     .in_sign(unit_sign),
     .in_magnitude(unit_magnitude),
-    .lookup_first(lookup_first),
-    .lookup_second(lookup_second),
-    .found_first(found_first),
-    .found_second(found_second),
+    .lookup(lookup),
+    .found(found),
     .out_valid(tail_valid),
     .out_sign(tail_sign),
     .out_magnitude(tail_magnitude)
@@ -246,35 +285,49 @@ module decoder_lane
   end
 
   // Units
+  // The scale factors are registered. The half-iteration number changes a
+  // whole batch before the first output of the new half-iteration.
   logic [4:0]      alpha;
   logic [4:0]      beta;
+  logic            decisions;
   logic [7:0][5:0] unit_out;
 
-  assign alpha = alpha_of(half + 4'd1);
-  assign beta = beta_of(half);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alpha <= '0;
+      beta <= '0;
+      decisions <= 1'b0;
+    end else begin
+      alpha <= alpha_of(half + 4'd1);
+      beta <= beta_of(half);
+      decisions <= last_half;
+    end
+  end
 
   for (genvar unit = 0; unit < 8; unit++) begin : g_unit
     decoder_siso u_siso (
       .clk(clk),
       .rst_n(rst_n),
-      .in_valid(unit_valid),
+      .input_clk(group_clk[0]),
+      .prepare_clk(group_clk[1]),
+      .member_clk(group_clk[3:2]),
+      .pair_clk(group_clk[4]),
+      .result_clk(group_clk[5]),
+      .snapshot_clk(group_clk[6]),
       .in_position(in_position),
       .in_column(columns[in_position]),
       .in_sign(unit_sign[unit]),
       .in_magnitude(unit_magnitude[unit]),
-      .prepare(prepare),
-      .search(search),
       .pair(pair),
-      .snapshot(snapshot),
-      .lookup_first(lookup_first[unit]),
-      .lookup_second(lookup_second[unit]),
-      .found_first(found_first[unit]),
-      .found_second(found_second[unit]),
+      .member(member),
+      .result_first(pair_qq == 3'd0),
+      .lookup(lookup[unit]),
+      .found(found[unit]),
       .out_position(late_position),
       .out_column(columns[late_position]),
       .out_sign(late_sign[unit]),
       .out_magnitude(late_magnitude[unit]),
-      .last_half(last_half),
+      .last_half(decisions),
       .alpha(alpha),
       .beta(beta),
       .extrinsic(unit_out[unit])

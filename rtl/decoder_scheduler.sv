@@ -3,9 +3,12 @@
 // their block_done pulses, lower channel first for pulses in the same cycle.
 // The oldest entry is loaded, decoded and written out, one block at a time.
 // A channel reset drops that channel's entries and any load from its buffer.
+// The scheduler runs on the ungated clock and opens the decoder's root clock
+// gate while a block waits or is in progress.
 
 module decoder_scheduler (
   input  logic            clk,
+  input  logic            gclk,
   input  logic            rst_n,
 
   input  logic [3:0]      chan_rst_n,
@@ -29,7 +32,9 @@ module decoder_scheduler (
   output logic            busy,
   output logic [3:0]      queue_depth,
   output logic            stall,
-  output logic [31:0]     busy_cycles
+  output logic [31:0]     busy_cycles,
+
+  output logic            clock_enable
 );
 
   typedef enum logic [1:0] {
@@ -158,7 +163,23 @@ module decoder_scheduler (
   assign busy = state != IDLE;
   assign stall = state == IDLE && |waiting && !pick;
 
+  // Root clock gate
+  // The gate stays open for four cycles after the block ends, so that the
+  // bank requests and read pipelines behind it return to idle. An aborted
+  // load can leave a write request in flight for two cycles.
+  logic [3:0] busy_tail;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_tail <= '0;
+    end else begin
+      busy_tail <= {busy_tail[2:0], busy};
+    end
+  end
+
+  assign clock_enable = busy || |waiting || |busy_tail;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       busy_cycles <= '0;
     end else if (busy) begin

@@ -1,6 +1,6 @@
 // Read schedule of the 16 half-iterations. Each batch reads 64 words in 64
-// cycles and leaves 8 idle cycles for the lanes to decide, so the lanes see
-// one batch every 72 cycles. A half-iteration ends when every lane has
+// cycles and leaves 16 idle cycles for the lanes to decide, so the lanes see
+// one batch every 80 cycles. A half-iteration ends when every lane has
 // written its last word, because the next one reads what was just written.
 
 module decoder_sequencer #(
@@ -52,7 +52,7 @@ module decoder_sequencer #(
           rd_batch <= '0;
         end
         READ: begin
-          if (cycle == 7'd71) begin
+          if (cycle == 7'd79) begin
             cycle <= '0;
             rd_batch <= rd_batch + 3'd1;
           end else begin

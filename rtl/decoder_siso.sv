@@ -1,8 +1,8 @@
 // Chase-Pyndiah received-in received-out decoding of one (64,57) codeword, one
 // position a cycle. While the codeword streams in, the unit keeps its four
-// least reliable positions, the syndrome and the parity. In the eight cycles
-// after position 63 it forms two test patterns a cycle, looks up the magnitude
-// at each syndrome repair in the store and keeps the best candidate and, for
+// least reliable positions, the syndrome and the parity. In the 16 cycles
+// after position 63 it forms one test pattern a cycle, looks up the magnitude
+// at its syndrome repair in the store and keeps the best candidate and, for
 // every kind of position, the best candidate that differs from it there.
 // While the next codeword streams in, the same positions leave the store and
 // each one is turned into its scaled extrinsic (or its decision bit in the
@@ -14,21 +14,25 @@ module decoder_siso
   input  logic       clk,
   input  logic       rst_n,
 
-  input  logic       in_valid,
+  // Clocks of the register groups, gated by the lane with the enable named
+  input  logic       input_clk,
+  input  logic       prepare_clk,
+  input  logic [1:0] member_clk,
+  input  logic       pair_clk,
+  input  logic       result_clk,
+  input  logic       snapshot_clk,
+
   input  logic [5:0] in_position,
   input  logic [5:0] in_column,
   input  logic       in_sign,
   input  logic [4:0] in_magnitude,
 
-  input  logic       prepare,
-  input  logic       search,
   input  logic [2:0] pair,
-  input  logic       snapshot,
+  input  logic       member,
+  input  logic       result_first,
 
-  output logic [5:0] lookup_first,
-  output logic [5:0] lookup_second,
-  input  logic [4:0] found_first,
-  input  logic [4:0] found_second,
+  output logic [5:0] lookup,
+  input  logic [4:0] found,
 
   input  logic [5:0] out_position,
   input  logic [5:0] out_column,
@@ -91,7 +95,7 @@ module decoder_siso
   logic       parity;
   logic [4:0] last_magnitude;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         least[i] <= EMPTY;
@@ -99,7 +103,7 @@ module decoder_siso
       syndrome <= '0;
       parity <= 1'b0;
       last_magnitude <= '0;
-    end else if (in_valid) begin
+    end else begin
       least <= least_next;
       syndrome <= (first_position ? 6'd0 : syndrome) ^ (in_sign ? in_column : 6'd0);
       parity <= (first_position ? 1'b0 : parity) ^ in_sign;
@@ -111,8 +115,8 @@ module decoder_siso
 
   // Pairing of test patterns
   // Three or four of the least reliable columns can add up to zero, and then
-  // the patterns t and t ^ mask share their repair position. We pair exactly
-  // those patterns in one cycle so that the minimum over each group is known
+  // the patterns t and t ^ mask share their repair position. We make exactly
+  // those patterns a pair, so that the minimum over each group is known
   // without a second pass. Without such a group the pairs are (2m, 2m + 1).
   logic [5:0] column_sum [5];
   logic [3:0] group_mask;
@@ -150,13 +154,13 @@ module decoder_siso
   logic       parity_q;
   logic [4:0] last_magnitude_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge prepare_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_mask <= 4'b0001;
       pair_grouped <= 1'b0;
       parity_q <= 1'b0;
       last_magnitude_q <= '0;
-    end else if (prepare) begin
+    end else begin
       pair_mask <= group_mask;
       pair_grouped <= group_found;
       parity_q <= parity;
@@ -173,38 +177,36 @@ module decoder_siso
   endfunction
 
   // Test patterns and store lookups
-  logic [3:0] pattern [2];
-  logic [5:0] offset [2];
-  logic [5:0] repair [2];
-  logic [3:0] hit [2];
-  logic [6:0] base [2];
-  logic       flip_parity [2];
+  // The two patterns of a pair take one cycle each through a single lookup
+  // port. The first one waits in its pipeline register for the second.
+  logic [3:0] pattern;
+  logic [5:0] offset;
+  logic [5:0] repair;
+  logic [3:0] hit;
+  logic [6:0] base;
+  logic       flip_parity;
 
   always_comb begin
-    pattern[0] = first_pattern(pair, pair_mask);
-    pattern[1] = pattern[0] ^ pair_mask;
-    for (int c = 0; c < 2; c++) begin
-      offset[c] = '0;
-      base[c] = '0;
-      flip_parity[c] = 1'b0;
-      for (int i = 0; i < 4; i++) begin
-        if (pattern[c][i]) begin
-          offset[c] = offset[c] ^ least[i].column;
-        end
-        if (pattern[c][i] && real_position[i]) begin
-          base[c] = base[c] + 7'(least[i].magnitude[4:0]);
-          flip_parity[c] = !flip_parity[c];
-        end
+    pattern = first_pattern(pair, pair_mask) ^ (member ? pair_mask : 4'b0000);
+    offset = '0;
+    base = '0;
+    flip_parity = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (pattern[i]) begin
+        offset = offset ^ least[i].column;
       end
-      repair[c] = syndrome ^ offset[c];
-      for (int i = 0; i < 4; i++) begin
-        hit[c][i] = real_position[i] && (repair[c] == least[i].column);
+      if (pattern[i] && real_position[i]) begin
+        base = base + 7'(least[i].magnitude[4:0]);
+        flip_parity = !flip_parity;
       end
+    end
+    repair = syndrome ^ offset;
+    for (int i = 0; i < 4; i++) begin
+      hit[i] = real_position[i] && (repair == least[i].column);
     end
   end
 
-  assign lookup_first = repair[0];
-  assign lookup_second = repair[1];
+  assign lookup = repair;
 
   logic [3:0] pattern_q [2];
   logic [5:0] offset_q [2];
@@ -213,18 +215,10 @@ module decoder_siso
   logic [6:0] base_q [2];
   logic       flip_parity_q [2];
   logic [4:0] found_q [2];
-  logic       search_q;
-  logic       search_qq;
-  logic [2:0] pair_q;
-  logic [2:0] pair_qq;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      search_q <= 1'b0;
-      search_qq <= 1'b0;
-      pair_q <= '0;
-      pair_qq <= '0;
-      for (int c = 0; c < 2; c++) begin
+  for (genvar c = 0; c < 2; c++) begin : g_member
+    always_ff @(posedge member_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
         pattern_q[c] <= '0;
         offset_q[c] <= '0;
         repaired_q[c] <= 1'b0;
@@ -232,23 +226,14 @@ module decoder_siso
         base_q[c] <= '0;
         flip_parity_q[c] <= 1'b0;
         found_q[c] <= '0;
-      end
-    end else begin
-      search_q <= search;
-      search_qq <= search_q;
-      pair_q <= pair;
-      pair_qq <= pair_q;
-      if (search) begin
-        for (int c = 0; c < 2; c++) begin
-          pattern_q[c] <= pattern[c];
-          offset_q[c] <= offset[c];
-          repaired_q[c] <= repair[c] != 6'd0;
-          hit_q[c] <= hit[c];
-          base_q[c] <= base[c];
-          flip_parity_q[c] <= flip_parity[c];
-        end
-        found_q[0] <= found_first;
-        found_q[1] <= found_second;
+      end else begin
+        pattern_q[c] <= pattern;
+        offset_q[c] <= offset;
+        repaired_q[c] <= repair != 6'd0;
+        hit_q[c] <= hit;
+        base_q[c] <= base;
+        flip_parity_q[c] <= flip_parity;
+        found_q[c] <= found;
       end
     end
   end
@@ -293,24 +278,22 @@ module decoder_siso
   // Competitor metric per pattern, in pair order
   logic [7:0] group_metric [16];
 
-  always_ff @(posedge clk) begin
-    if (search_q) begin
-      for (int e = 0; e < 14; e++) begin
-        group_metric[e] <= group_metric[e + 2];
-      end
-      group_metric[14] <= pair_grouped ? group_minimum : candidate[0].metric;
-      group_metric[15] <= pair_grouped ? group_minimum : candidate[1].metric;
+  always_ff @(posedge pair_clk) begin
+    for (int e = 0; e < 14; e++) begin
+      group_metric[e] <= group_metric[e + 2];
     end
+    group_metric[14] <= pair_grouped ? group_minimum : candidate[0].metric;
+    group_metric[15] <= pair_grouped ? group_minimum : candidate[1].metric;
   end
 
   candidate_t lower_q;
   candidate_t upper_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
       lower_q <= '0;
       upper_q <= '0;
-    end else if (search_q) begin
+    end else begin
       lower_q <= lower;
       upper_q <= upper;
     end
@@ -335,14 +318,14 @@ module decoder_siso
 
   assign best_wins = {best.metric, best.pattern} < {lower_q.metric, lower_q.pattern};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       best <= '0;
       for (int slot = 0; slot < 6; slot++) begin
         rival[slot] <= METRIC_NONE;
       end
-    end else if (search_qq) begin
-      if (pair_qq == 3'd0) begin
+    end else begin
+      if (result_first) begin
         best <= lower_q;
         for (int slot = 0; slot < 6; slot++) begin
           rival[slot] <= key_differs(slot, upper_q, lower_q) ? {1'b0, upper_q.metric} : METRIC_NONE;
@@ -379,7 +362,7 @@ module decoder_siso
   logic [5:0] kept_syndrome;
   logic [3:0] kept_mask;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         kept_position[i] <= '0;
@@ -387,7 +370,7 @@ module decoder_siso
       end
       kept_syndrome <= '0;
       kept_mask <= 4'b0001;
-    end else if (snapshot) begin
+    end else begin
       for (int i = 0; i < 4; i++) begin
         kept_position[i] <= least[i].position;
         kept_column[i] <= least[i].column;
@@ -509,19 +492,21 @@ module decoder_siso
   end
 
   // Output stage 3: unscaled extrinsic w
-  logic signed [9:0] received;
-  logic signed [9:0] weight;
+  // A metric sums at most six magnitudes (four flips, the repair and
+  // position 63), so it stays within 186 and |w| within 217. Nine bits hold w.
+  logic signed [8:0] received;
+  logic signed [8:0] weight;
 
   always_comb begin
-    received = sign_qq ? -10'(magnitude_qq) : 10'(magnitude_qq);
+    received = sign_qq ? -9'(magnitude_qq) : 9'(magnitude_qq);
     if (none_q) begin
-      weight = decision_q ? -10'(beta) : 10'(beta);
+      weight = decision_q ? -9'(beta) : 9'(beta);
     end else begin
-      weight = (decision_q ? -10'(difference_q) : 10'(difference_q)) - received;
+      weight = (decision_q ? -9'(difference_q) : 9'(difference_q)) - received;
     end
   end
 
-  logic signed [9:0] weight_q;
+  logic signed [8:0] weight_q;
   logic              decision_qq;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -535,16 +520,16 @@ module decoder_siso
   end
 
   // Output stage 4: scale by alpha, round, saturate
-  logic signed [15:0] product;
-  logic signed [15:0] scaled;
+  logic signed [13:0] product;
+  logic signed [9:0]  scaled;
   logic [5:0]         saturated;
 
   always_comb begin
-    product = $signed({{6{weight_q[9]}}, weight_q}) * $signed({11'd0, alpha});
-    scaled = (product + 16'sd8) >>> 4;
-    if (scaled > 16'sd31) begin
+    product = $signed({{5{weight_q[8]}}, weight_q}) * $signed({9'd0, alpha});
+    scaled = 10'((product + 14'sd8) >>> 4);
+    if (scaled > 10'sd31) begin
       saturated = 6'd31;
-    end else if (scaled < -16'sd31) begin
+    end else if (scaled < -10'sd31) begin
       saturated = 6'h21;
     end else begin
       saturated = scaled[5:0];

@@ -5,21 +5,33 @@ module decoder_store
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            shift,
   input  logic            in_valid,
   input  logic [7:0]      in_sign,
   input  logic [7:0][4:0] in_magnitude,
 
-  input  logic [7:0][5:0] lookup_first,
-  input  logic [7:0][5:0] lookup_second,
-  output logic [7:0][4:0] found_first,
-  output logic [7:0][4:0] found_second,
+  input  logic [7:0][5:0] lookup,
+  output logic [7:0][4:0] found,
 
   output logic            out_valid,
   output logic [7:0]      out_sign,
   output logic [7:0][4:0] out_magnitude
 );
+
+  // Shift clock
+  // The stages hold still for the decisions between batches. A clock gate
+  // does that for all 3,072 data flops at once, where an enable would add a
+  // multiplexer to each one.
+  logic shift_clk;
+
+  clock_gate u_shift_gate (
+    .clk(clk),
+    .enable(shift),
+    .scan_en(scan_en),
+    .gclk(shift_clk)
+  );
 
   logic [63:0]           stage_valid;
   logic [63:0][7:0]      stage_sign;
@@ -28,11 +40,9 @@ module decoder_store
   // Position p of the codewords in flight sits in stage 63 - p once position
   // 63 is in. The data stages have no reset because nothing reads a stage
   // before a whole codeword has been shifted in.
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      stage_sign <= {stage_sign[62:0], in_sign};
-      stage_magnitude <= {stage_magnitude[62:0], in_magnitude};
-    end
+  always_ff @(posedge shift_clk) begin
+    stage_sign <= {stage_sign[62:0], in_sign};
+    stage_magnitude <= {stage_magnitude[62:0], in_magnitude};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -47,14 +57,18 @@ module decoder_store
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= shift && stage_valid[63];
+    end
+  end
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_sign <= '0;
       out_magnitude <= '0;
     end else begin
-      out_valid <= shift && stage_valid[63];
-      if (shift) begin
-        out_sign <= stage_sign[63];
-        out_magnitude <= stage_magnitude[63];
-      end
+      out_sign <= stage_sign[63];
+      out_magnitude <= stage_magnitude[63];
     end
   end
 
@@ -69,8 +83,7 @@ module decoder_store
       assign by_syndrome[COLUMNS[position]] = stage_magnitude[63 - position][slot];
     end
 
-    assign found_first[slot] = by_syndrome[lookup_first[slot]];
-    assign found_second[slot] = by_syndrome[lookup_second[slot]];
+    assign found[slot] = by_syndrome[lookup[slot]];
   end
 
 endmodule
