@@ -59,7 +59,7 @@ of the channel buffer, one 64-bit word every 16 symbols. When the last soft bit
 is written, the half is marked full and queued for the decoder, and the channel
 goes on into its other half. The decoder copies the block into its C banks,
 runs 16 half-iterations, and writes the payload into a free frame-buffer slot
-in about 12,000 cycles (104 us) at one lane. The host then reads 102 words,
+in about 12,400 cycles (108 us) at one lane. The host then reads 102 words,
 which takes about 330 us at 10 MHz, and releases the slot.
 
 
@@ -344,6 +344,16 @@ single-port, and the schedule gives it at most one access a cycle:
 
 Two banks a role cannot feed a third lane, so three lanes are not offered.
 
+Inside a lane, the eight codewords of a batch stream into the R' store for 64
+cycles while each of the lane's eight SISO units keeps the hard-decision
+syndrome and the four least reliable positions of its codeword. The units then
+take 16 steps, one test pattern a step, each with one magnitude lookup into the
+store for the syndrome repair position, so a batch occupies the lane for 80
+cycles. The outputs of a batch stream out while the next batch streams in. Row
+half-iterations turn each 8 x 8 block of values around on the way in and on
+the way out, so the units see one value of each codeword a cycle in both
+directions.
+
 Scheduler, queue and flags
 --------------------------
 
@@ -384,26 +394,27 @@ count, so the bound is 80,000 / L cycles for L lanes. It must hold when all four
 channels finish a block in the same symbol. The last of those blocks then waits
 for three decodes and its own, so the bound needs four decodes to fit.
 
-Our per-block estimate is about 12,000 cycles at one lane, from the start of
+Our per-block estimate is about 12,400 cycles at one lane, from the start of
 the load to the last payload word. Reads dominate it:
 
 ================================================= =============== ===============
 Part                                              One lane        Two lanes
 ================================================= =============== ===============
 load, 256 words one a cycle                       256             256
-16 half-iterations, 4,096 values at 8L a cycle    8,192           4,096
-16 drains of the SISO pipeline and write-back     about 1,600     about 1,600
+16 half-iterations, 8 batches of 80 cycles / L    10,240          5,120
+16 drains of the SISO pipeline and write-back     about 1,400     about 1,400
 output pass, 456 words read and 102 written       about 500       about 260
-sum                                               about 10,500    about 6,200
-budget per block                                  12,000          6,500
-four blocks ending together                       48,000          26,000
+sum (estimate)                                    about 12,400    about 7,000
+measured by the decoder's unit bench              12,386          7,267
+four blocks ending together                       49,544          29,068
 bound                                             80,000          40,000
 ================================================= =============== ===============
 
 A half-iteration must drain before the next one starts, because the next one
-reads the set that is still being written. These figures are estimates until
-the testbench measures them. The margin of 32,000 cycles at one lane and 14,000
-at two covers the demodulator's own delay between the last symbol at the pins
+reads the set that is still being written. The measured figures come from the
+decoder's unit bench (``tests/decoder/run.sh``), from the start of a load to the
+last payload word. The margin of about 30,000 cycles at one lane and 11,000 at
+two covers the demodulator's own delay between the last symbol at the pins
 and the last soft bit, and the frame-buffer writes that wait for SPI reads. It
 does not cover a wait for a slot, because the bound assumes that the host keeps
 one free.
@@ -541,6 +552,7 @@ Gate (wrapped ``sg13g2_slgcp_1``)         Count      Open while
 channel demodulator root                  4          the channel is receiving
 channel energy detector                   4          the channel is enabled
 decoder root                              1          a block is queued or in progress
+SISO register groups, below the root      8 a lane   the group's step of the schedule
 macro clock                               11         a functional access
 macro read register                       11         read data is due (function or BIST)
 BIST controller and collars               1          BIST runs
