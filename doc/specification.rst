@@ -556,8 +556,10 @@ SISO register groups, below the root      8 a lane   the group's step of the sch
 macro clock                               11         a functional access
 macro read register                       11         read data is due (function or BIST)
 BIST controller and collars               1          BIST runs
-register file write side                  1          a register write
-SPI request side (``clk`` end)            1          a request arrives
+register file configuration               1          a register write, or chip reset
+register file slot state                  1          a slot event, a release, BIST end, reset
+register file read path                   1          a host read or its frame-buffer answer
+SPI request side (``clk`` end)            1          a request or its read data
 ========================================= ========== ===========================================
 
 Only the trunk up to the gates and a few control registers run ungated. Every

@@ -10,6 +10,7 @@ module registers #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Host bus
   input  logic             bus_req,
@@ -115,10 +116,23 @@ module registers #(
   assign channel_index = bus_addr[3:2];
   assign window_access = (bus_addr[15:9] == 7'b0001_000);
 
+  // Settings clock, open for any host write
+  // Every gate here is also open during the chip reset. A simulator applies an
+  // asynchronous reset only on its edge, and rst_n may start low without one, so
+  // flops with nonzero reset values would otherwise keep their start state.
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk(clk),
+    .enable(host_write || !rst_n),
+    .scan_en(scan_en),
+    .gclk(config_clk)
+  );
+
   // Control
   logic [9:0] control;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       control <= 10'd0;
     end else if (host_write && (bus_addr == ADDR_CONTROL)) begin
@@ -138,7 +152,7 @@ module registers #(
 
     assign select = host_write && channel_page && (channel_index == channel);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         sync_word[channel] <= SYNC_WORD_RESET;
       end else if (select && (bus_addr[1:0] == 2'd0)) begin
@@ -146,7 +160,7 @@ module registers #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         sync_threshold[channel] <= SYNC_THRESHOLD_RESET;
         energy_threshold[channel] <= ENERGY_THRESHOLD_RESET;
@@ -172,6 +186,21 @@ module registers #(
   assign slot_start_taken = slot_start && decoder_rst_n;
   assign slot_done_taken = slot_done && decoder_rst_n;
 
+  // Slot clock
+  // The enable is the union of every condition that changes a slot flop, so the
+  // one-cycle start, done and clear pulses always find the gate open.
+  logic slot_update;
+  logic slot_clk;
+
+  assign slot_update = slot_start_taken || slot_done_taken || (|slot_release) || bist_clear || !decoder_rst_n || !rst_n;
+
+  clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(slot_update),
+    .scan_en(scan_en),
+    .gclk(slot_clk)
+  );
+
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     logic start_here;
     logic done_here;
@@ -181,7 +210,7 @@ module registers #(
 
     // A release only frees a slot that was already ready, so it never
     // meets the decoder's own write of that slot.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_ready[slot] <= 1'b0;
       end else if (bist_clear) begin
@@ -194,7 +223,7 @@ module registers #(
     end
 
     // A decoder reset returns a slot being written to free
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_writing[slot] <= 1'b0;
       end else if (bist_clear || !decoder_rst_n) begin
@@ -206,7 +235,7 @@ module registers #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_owner[slot] <= 2'd0;
       end else if (bist_clear) begin
@@ -218,6 +247,7 @@ module registers #(
   end
 
   // BIST control
+  // The start bit clears itself in the next cycle, so it stays on clk.
   logic bist_done_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -228,7 +258,7 @@ module registers #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_inject <= 1'b0;
       bist_inject_index <= 4'd0;
@@ -329,6 +359,18 @@ module registers #(
   assign host_read = bus_req && !bus_we;
   assign window_read = host_read && window_access && !bist_running;
 
+  // Read clock, open for a host read and for the frame buffer's answer
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(host_read || fb_rd_valid || !rst_n),
+    .scan_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  // The request and answer strobes stay on clk, because each must fall in the
+  // cycle after it rises.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fb_rd_req <= 1'b0;
@@ -337,7 +379,7 @@ module registers #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       fb_rd_addr <= 9'd0;
     end else if (window_read) begin
@@ -358,7 +400,7 @@ module registers #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_rdata <= 32'd0;
     end else if (fb_rd_valid) begin

@@ -142,6 +142,7 @@ module rx_core #(
     .spi_miso_oe(spi_miso_enable),
     .clk(clk),
     .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
     .bus_req(bus_req),
     .bus_we(bus_we),
     .bus_addr(bus_addr),
@@ -485,6 +486,7 @@ module rx_core #(
   ) u_registers (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .bus_req(bus_req),
     .bus_we(bus_we),
     .bus_addr(bus_addr),

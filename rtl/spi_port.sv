@@ -15,6 +15,7 @@ module spi_port (
 
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   output logic        bus_req,
   output logic        bus_we,
@@ -202,9 +203,22 @@ module spi_port (
     end
   end
 
+  // Receive clock, open in the cycle a request is taken or answered. The
+  // synchronizer and the edge detector above must see every edge, so they stay
+  // on clk. The gate is also open during the chip reset, because a simulator
+  // that starts with core_rst_n low sees no reset edge and needs a clock edge.
+  logic receive_clk;
+
+  clock_gate u_receive_gate (
+    .clk(clk),
+    .enable(request_edge || bus_rvalid || !core_rst_n),
+    .scan_en(scan_en),
+    .gclk(receive_clk)
+  );
+
   // Held values are stable for microseconds around the toggle, so they are
   // copied here without synchronizers.
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge receive_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bus_we <= 1'b0;
       bus_addr <= 16'd0;
@@ -216,7 +230,7 @@ module spi_port (
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge receive_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_hold <= 32'd0;
     end else if (bus_rvalid) begin

@@ -66,6 +66,7 @@ module host_tb;
     .spi_miso_oe (spi_miso_oe),
     .clk         (clk),
     .core_rst_n  (core_rst_n),
+    .scan_en     (1'b0),
     .bus_req     (bus_req),
     .bus_we      (bus_we),
     .bus_addr    (bus_addr),
@@ -130,6 +131,7 @@ module host_tb;
   ) u_registers (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (1'b0),
     .bus_req             (bus_req),
     .bus_we              (bus_we),
     .bus_addr            (bus_addr),
