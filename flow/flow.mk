@@ -42,11 +42,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place picture check-floorplan FORCE
+MODES = func shift bist
+
+.PHONY: synth floorplan place checks congestion picture check-floorplan FORCE
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(LAYOUT_DIR)/grid.odb
-place: $(LAYOUT_DIR)/place.odb
+place: $(LAYOUT_DIR)/place.odb checks
+checks: $(foreach mode,$(MODES),$(LAYOUT_DIR)/checks_$(mode).rpt)
+congestion: $(LAYOUT_DIR)/congestion.log
 picture: $(BUILD)/crowberry_rx_placed.png
 
 $(SYNTH_DIR)/inputs.sha: FORCE
@@ -76,9 +80,25 @@ $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha
 	/usr/bin/time -f '$* took %e s' $(LAYOUT) flow/$*.tcl > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; exit 1; }
 	@grep -h '^Floorplan:\|^Placed:\|took' $(LAYOUT_DIR)/$*.log || true
 
+# Checks of the placed design in each mode: unmatched constraints, unconstrained endpoints, legal
+# placement and macros, connected supplies. A failed check leaves no report, so it runs again.
+$(LAYOUT_DIR)/checks_%.rpt: $(LAYOUT_DIR)/place.odb flow/checks.tcl flow/settings.tcl constraints/%.sdc constraints/func.sdc constraints/board.sdc
+	SDC=constraints/$*.sdc $(LAYOUT) flow/checks.tcl > $(LAYOUT_DIR)/checks_$*.log 2>&1 || { rm -f $@; grep -A21 '^Checks' $(LAYOUT_DIR)/checks_$*.log; exit 1; }
+	@grep -h '^Checks' $(LAYOUT_DIR)/checks_$*.log
+
+$(LAYOUT_DIR)/congestion.log: $(LAYOUT_DIR)/place.odb flow/congestion.tcl
+	$(LAYOUT) flow/congestion.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -h 'GRT-9010\|GRT-9011\|GRT-0018' $@ | sort -u
+
 # Picture of the placed design, drawn by OpenROAD's viewer from the DEF
 $(BUILD)/crowberry_rx_placed.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+# The committed copy, scaled down for the README
+doc/images/placed.png: $(BUILD)/crowberry_rx_placed.png
+	@mkdir -p $(dir $@)
+	convert $< -resize 800x800 -strip -colors 64 $@
 
 check-floorplan: $(LAYOUT_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/place.def --settings flow/settings.tcl \

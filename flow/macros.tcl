@@ -17,12 +17,11 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 # failed global routing.
 set side_gap 30.0
 set pin_channel 80.0
-set street 240.0
 set halo 4.0
 
 # Find the macros
-# Each macro is found by its master, and its role by a number or bank name in its instance path
-# (u_core.g_chan[2].u_chbuf..., u_core.u_dec.u_bank_a1...). Pins are on the bottom edge in R0.
+# Each macro is found by its master, and its role by its instance path (u_core.u_buffer_2.u_sram.u_macro,
+# u_core.u_decoder.g_bank[1].u_a.u_macro). Pins are on the bottom edge in R0.
 proc macros_of {master} {
     global block
     set found {}
@@ -34,17 +33,29 @@ proc macros_of {master} {
     return [lsort -dictionary $found]
 }
 
-proc role_index {name pattern} {
-    set parts [split [string map {\\ {}} [string tolower $name]] .]
-    foreach part [lreverse $parts] {
-        set groups [lrange [regexp -inline $pattern $part] 1 end]
-        foreach index $groups {
-            if {$index ne ""} {
-                return $index
-            }
-        }
+proc clean_name {name} {
+    string tolower [string map {\\ {}} $name]
+}
+
+# A channel buffer carries its channel in its path (u_buffer_2, g_chan[2]). A bank carries its role
+# letter in its own level (u_a, u_bank_a) and its index in that level or in a generate index above
+# it (g_bank[1].u_a, u_bank_a1).
+proc buffer_role {name} {
+    if {[regexp {(?:buffer|buf|chan|ch)_?([0-3])(?:\.|$)|\[([0-3])\]} [clean_name $name] -> first second]} {
+        return buffer$first$second
     }
-    error "cannot tell the role of macro $name"
+    error "cannot tell the channel of buffer $name"
+}
+
+proc bank_role {name} {
+    set path [clean_name $name]
+    if {[regexp {(?:^|[._])(?:bank_)?([abc])_?([01])(?:\.|$)} $path -> letter index]} {
+        return [string toupper $letter]$index
+    }
+    if {[regexp {\[([01])\]\.u_(?:bank_)?([abc])(?:\.|$)} $path -> index letter]} {
+        return [string toupper $letter]$index
+    }
+    error "cannot tell the role of bank $name"
 }
 
 set channel_buffers [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
@@ -58,10 +69,13 @@ if {[llength $channel_buffers] != 4 || [llength $frame_buffers] != 1 ||
 
 set role {}
 foreach name $channel_buffers {
-    dict set role buffer[role_index $name {\[([0-3])\]|(?:chan|ch|buf|buffer)_?([0-3])$}] $name
+    dict set role [buffer_role $name] $name
 }
 foreach name [concat $value_banks $extrinsic_banks] {
-    dict set role [string toupper [role_index $name {(?:^|_)([abc][01])$}]] $name
+    dict set role [bank_role $name] $name
+}
+if {[dict size $role] != 10} {
+    error "two macros share a role: $role"
 }
 dict set role frame $frame_buffers
 foreach wanted {buffer0 buffer1 buffer2 buffer3 A0 A1 B0 B1 C0 C1} {
@@ -109,6 +123,33 @@ lassign [size_of [dict get $role A0]] extrinsic_width bank_height
 lassign [size_of [dict get $role C0]] value_width
 set row_width [expr {2 * $extrinsic_width + $value_width + 2 * $side_gap}]
 set row_x [expr {($core_x0 + $core_x1 - $row_width) / 2}]
+
+# Street height
+# Vertical wires cannot cross a bank row, whose macros block Metal1 to Metal4, except through the
+# 30 um gaps, so the decoder's logic belongs in the street and not above and below the rows. The
+# street takes the decoder's share of the standard-cell area out of the height that the strips and
+# rows leave, which keeps the cell density even over the core. The decoder is the level that holds
+# all six banks. Gates that synthesis named itself carry no path, so the share is taken over the
+# named cells alone.
+set decoder [decoder_path $block]
+set decoder_area 0.0
+set named_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [string map {\\ {}} [$inst getName]]
+    if {![$master isCore] || [string first . $name] < 0} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    set named_area [expr {$named_area + $area}]
+    if {[string first $decoder. $name] == 0} {
+        set decoder_area [expr {$decoder_area + $area}]
+    }
+}
+set free_height [expr {$core_y1 - $core_y0 - 2 * $buffer_height - 2 * $bank_height}]
+set street [expr {$free_height * $decoder_area / $named_area}]
+set street [expr {min(max($street, 3 * $pin_channel), $free_height - 4 * $pin_channel)}]
+puts [format "Street: %.0f um for %s, %.0f%% of the named cells' area" $street $decoder \
+    [expr {100.0 * $decoder_area / $named_area}]]
+
 set middle_y [expr {($core_y0 + $core_y1) / 2}]
 set upper_y [expr {$middle_y + $street / 2}]
 set lower_y [expr {$middle_y - $street / 2 - $bank_height}]
@@ -120,16 +161,14 @@ foreach {upper lower width} [list A0 A1 $extrinsic_width C0 C1 $value_width B0 B
 }
 
 # Frame buffer
-# North-east end of the upper band, below buffer 1, with pins down towards the decoder street and
-# the east column that reads it.
+# North-east end of the upper strip, pins down, beside buffer 1 and nearest the east column that
+# reads it over SPI.
 lassign [size_of [dict get $role frame]] frame_width frame_height
-put frame [expr {$core_x1 - $frame_width}] \
-    [expr {$core_y1 - $buffer_height - $pin_channel - $frame_height}] R0
+put frame [expr {$core_x1 - $frame_width}] [expr {$core_y1 - $frame_height}] R0
 
 # Keep-outs
-# Rows stop a halo short of every macro. The 30 um gaps between macros without pins get hard
-# blockages, and the pin channels partial ones at half density so that the read registers still sit
-# at the pins while the channel keeps room for routing.
+# Rows stop a halo short of every macro, and the 30 um gaps between macros side by side get hard
+# blockages, since no pin faces them and cells there would only crowd the routing.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
@@ -155,7 +194,11 @@ foreach width [list $value_width $extrinsic_width] {
     blockage $x $upper_y [expr {$x + $side_gap}] [expr {$upper_y + $bank_height}]
     set x [expr {$x + $side_gap + $width}]
 }
-set frame_top [expr {$core_y1 - $buffer_height - $pin_channel}]
-blockage [expr {$core_x1 - $frame_width}] $frame_top $core_x1 [expr {$core_y1 - $buffer_height}] 50
+set gap_x0 [expr {$core_x0 + 2 * $buffer_width + $side_gap}]
+set gap_x1 [expr {$core_x1 - $frame_width}]
+if {$gap_x1 - $gap_x0 < $side_gap - 0.01} {
+    error [format "core too narrow for the north strip: %.1f um between buffer 1 and the frame buffer" \
+        [expr {$gap_x1 - $gap_x0}]]
+}
 
 save_stage macros

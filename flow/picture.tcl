@@ -8,7 +8,10 @@ foreach lef $cell_lefs {
 }
 read_def $build/place.def
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/Names" visible false
-save_image -resolution 2.0 [file dirname $build]/crowberry_rx_placed.png
+# The supply grid covers the whole core, so it is hidden to show the cells and macros. Cells are
+# drawn only when they span a pixel or so, hence the width of 1600 pixels for a die of 3 mm.
+save_image -width 1600 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} \
+    [file dirname $build]/crowberry_rx_placed.png

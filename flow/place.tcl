@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layers
 # Tie cells
 # Each constant input gets its own tie cell next to it.
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2 sg13g2_tihi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
 # Global placement
 # A target density of 0.6 keeps the bands between the macro strips loose enough for the tree and

@@ -55,6 +55,30 @@ set dont_use_cells {
     sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_antennanp
 }
 
+# The decoder is the deepest level that holds all six banks (u_core.u_decoder).
+proc decoder_path {block} {
+    set paths {}
+    foreach inst [$block getInsts] {
+        if {[string match RM_IHPSG13_1P_256x* [[$inst getMaster] getName]]} {
+            lappend paths [split [string map {\\ {}} [$inst getName]] .]
+        }
+    }
+    if {[llength $paths] != 6} {
+        error "expected 6 decoder banks, found [llength $paths]"
+    }
+    set shared {}
+    foreach part [lindex $paths 0] {
+        set prefix [concat $shared [list $part]]
+        foreach path $paths {
+            if {[lrange $path 0 [llength $shared]] ne $prefix} {
+                return [join $shared .]
+            }
+        }
+        set shared $prefix
+    }
+    return [join $shared .]
+}
+
 # Opens a saved stage with the slow corner's timing views and, unless told otherwise, the
 # functional constraints.
 proc open_stage {stage {constraints yes}} {

@@ -1,2 +1,8 @@
 date,stage,record,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-25,synthesis without decoder,2026-12-25-first-synthesis.rst,-0.03,,,,,355956
+2026-12-25,synthesis one lane,2026-12-25-decoder-lanes.rst,-1.35,-138.76,,,,1176416
+2026-12-25,synthesis two lanes,2026-12-25-decoder-lanes.rst,-1.64,-194.04,,,,1837302
+2026-12-25,placement street 240 um (previous decoder),2026-12-25-first-placement.rst,0.052,0,-0.722,206,,
+2026-12-25,placement street from area (previous decoder),2026-12-25-first-placement.rst,0.336,0,-0.713,244,,
+2026-12-25,placement with decoder fence (previous decoder),2026-12-25-first-placement.rst,-0.063,-0.156,-0.722,2279,,
+2026-12-25,placement,2026-12-25-first-placement.rst,0.850,0,-0.664,234,,1460060
