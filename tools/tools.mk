@@ -2,3 +2,8 @@
 
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -exit -no_init
+
+# The project's own tools, checked by CI before anything runs
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy; do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done

@@ -1,0 +1,117 @@
+# Equivalence of the last netlist of the flow with the RTL, included after flow/flow.mk
+
+comma := ,
+
+# Inputs
+# The default is the synthesized netlist. Once the placement stage writes a netlist, CI passes
+# that one here, with the synthesis stages still as hints.
+EQUIV_NETLIST ?= $(NETLIST)
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_CLOCKS ?= clk adc_clk spi_sck
+EQUIV_SCAN_FLOPS ?= sg13g2_sdf
+EQUIV_SCAN_ENABLE ?= scan_en
+EQUIV_SCAN_OUT ?= scan_out
+EQUIV_SCAN_HELD ?= scan_en test_mode
+EQUIV_METAL_CELLS ?= bondpad_70x70
+EQUIV_MODE ?= replace
+EQUIV_THREADS ?= $(THREADS)
+EQUIV_WALL_S ?= 900
+EQUIV_RSS_GB ?= 16
+EQUIV_DIR = $(BUILD)/equivalence
+
+# eqcheck refuses paths through a symbolic link (build/ is one) and inputs in its own working
+# folder, so it runs in the resolved folder and every input is copied one folder below it.
+equiv_run = $(shell realpath -m $(EQUIV_DIR))
+equiv_inputs = $(equiv_run)/inputs
+equiv_libs = $(foreach lib,$(SYNTH_LIBS),$(shell realpath $(lib)))
+
+# A netlist with scan flops has its chains stitched or about to be, so the pads of its scan
+# outputs no longer see the constant that the RTL ties them to. The check then holds the
+# functional mode. Pads are boxes to the checker, so a constant on the scan_en port stops at its
+# pad: the netlist copy holds the scan enable low at each scan flop that reads the pad's net, and
+# ties the inputs of the scan output pads low as in the RTL. A scan enable pin on any other net is
+# left as it is, so the check still finds it.
+equiv_scan = $(shell grep -qs '$(EQUIV_SCAN_FLOPS)' $(EQUIV_NETLIST) && echo yes)
+
+# Lane count as synthesis set it, by a configuration beside the netlist or a top parameter
+equiv_lanes = $(if $(LANES),$(if $(wildcard $(SYNTH_DIR)/lanes_config.sv),--config lanes_config $(SYNTH_DIR)/lanes_config.sv,-G DECODER_LANES=$(LANES)))
+
+# The netlist copy is edited one statement at a time, by reading up to each semicolon.
+equiv_drop_metal = perl -i -pe 'BEGIN { $$/ = ";" } $$_ = "" if /^\s*$(cell)\s/' $(equiv_inputs)/netlist.v ;
+equiv_tie_scan_pads = perl -i -pe 'BEGIN { $$/ = ";" } s/\.c2p\([^()]*\)/.c2p(1\x27b0)/ if /\.pad\(\s*$(port)\b/' $(equiv_inputs)/netlist.v ;
+equiv_hold_scan_enable = perl -i -pe 'BEGIN { $$/ = ";"; open(my $$in, "<", $$ARGV[0]) or die "$$!\n"; while (<$$in>) { $$net = $$1 if /\.pad\(\s*$(EQUIV_SCAN_ENABLE)\s*\)/ && /\.p2c\(\s*(\\\S+\s|[^()\s]+)\s*\)/ } die "no pad drives $(EQUIV_SCAN_ENABLE)\n" unless defined $$net; $$net =~ s/\s+$$//; } $$held += s/\.SCE\(\s*\Q$$net\E\s*\)/.SCE(1\x27b0)/ if /^\s*$(EQUIV_SCAN_FLOPS)\w*\s/; END { print STDERR "scan enable held low at $$held scan flops\n" }' $(equiv_inputs)/netlist.v
+
+equiv_exit_1 = the netlist differs from the RTL
+equiv_exit_2 = no answer, which is not a pass
+equiv_exit_3 = the netlist was refused
+equiv_exit_4 = the job, a library or the reference was refused
+equiv_exit_5 = the checker could not run
+
+.PHONY: equivalence
+
+equivalence: $(EQUIV_NETLIST)
+	@test -d $(EQUIV_STAGES) || { echo "equivalence: FAIL, no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
+	rm -rf $(equiv_run)
+	mkdir -p $(equiv_inputs)
+
+# Reference
+# Pads whose core side nothing reads stay in the reference, as synthesis keeps them.
+	gatesyn ref --top $(TOP) $(foreach lib,$(equiv_libs),--lib $(lib)) --all-boxes \
+	    --findings $(equiv_inputs)/findings.txt -o $(equiv_inputs)/reference.v \
+	    $(equiv_lanes) $(RTL_FILES) > $(equiv_run)/reference.log 2>&1 \
+	    || { tail -20 $(equiv_run)/reference.log; echo "equivalence: FAIL, no reference was written"; exit 1; }
+	@if grep -qE '^(x|z|undriven|latch|full_case|parallel_case) ' $(equiv_inputs)/findings.txt; then \
+	    echo "equivalence: the reference holds unknown or open values, which the netlist must match for every value:"; \
+	    grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(equiv_inputs)/findings.txt | head -20; \
+	fi
+
+# Netlist copy
+# The pads are compared at their pins, so a scan output is taken off at its pad input and not at
+# the port. Bond pads are metal alone and have no model, so they are removed.
+	cp $(EQUIV_NETLIST) $(equiv_inputs)/netlist.v
+	$(foreach cell,$(EQUIV_METAL_CELLS),$(equiv_drop_metal))
+	$(if $(equiv_scan),$(equiv_hold_scan_enable))
+	$(if $(equiv_scan),$(foreach port,$(EQUIV_SCAN_OUT),$(equiv_tie_scan_pads)))
+	cp -rl $(EQUIV_STAGES) $(equiv_inputs)/stages 2>/dev/null || cp -r $(EQUIV_STAGES) $(equiv_inputs)/stages
+
+# Job
+# Registers are free (mode replace), because synthesis removes register bits that nothing reads
+# and a register-by-register job (mode strict) refuses a reference register without a partner.
+# With three clocks the control rule is off, so glitches on clocks and resets and the clock
+# domain crossings are not checked here. They are left to the crossing check of sign-off.
+	@{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: $(TOP)"; \
+	  echo "verilog_design2_top: $(TOP)"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(equiv_libs),'$(lib)'))]"; \
+	  echo "mode: $(EQUIV_MODE)"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $() ,$(comma) ,$(strip $(EQUIV_CLOCKS)))]"; \
+	  echo "control_rule: off"; \
+	  $(if $(equiv_scan),echo "constants: {$(subst |, ,$(subst $() ,$(comma) ,$(foreach port,$(EQUIV_SCAN_HELD),$(port):|0)))}";) \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "budget_rss_gb: $(EQUIV_RSS_GB)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	  echo "trace_vcd: difference.vcd"; } > $(equiv_run)/job.yaml
+
+# Proof
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL of $(TOP)$(if $(equiv_scan), with scan held off)"
+	@cd $(equiv_run) && start=$$(date +%s) && status=0 && \
+	    { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && \
+	    echo "equivalence took $$(( $$(date +%s) - start )) s" && \
+	    grep -h 'Verdict:' eqcheck.out | sed 's/^\(\[[^]]*\] \)*//' ; \
+	    case $$status in \
+	        0) echo "equivalence: PASS" ;; \
+	        1) echo "equivalence: FAIL, $(equiv_exit_1)"; grep -h 'Found difference\|diagnosis' eqcheck.out | sed 's/^\(\[[^]]*\] \)*//' | head -8; exit 1 ;; \
+	        2) echo "equivalence: FAIL, $(equiv_exit_2)"; grep -h 'diagnosis' eqcheck.out | sed 's/^\(\[[^]]*\] \)*//' | head -8; exit 1 ;; \
+	        3) echo "equivalence: FAIL, $(equiv_exit_3)"; tail -5 eqcheck.out; exit 1 ;; \
+	        4) echo "equivalence: FAIL, $(equiv_exit_4)"; tail -5 eqcheck.out; exit 1 ;; \
+	        5) echo "equivalence: FAIL, $(equiv_exit_5)"; tail -5 eqcheck.out; exit 1 ;; \
+	        *) echo "equivalence: FAIL, the checker ended with exit $$status"; tail -5 eqcheck.out; exit 1 ;; \
+	    esac
+
