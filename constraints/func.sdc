@@ -43,30 +43,19 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 8.68 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
 
-# ADC capture to clk
-# The held frame is stable for a whole frame before the synchronized toggle lets frame_q load it
-set_max_delay 8.68 -ignore_clock_latency -from [get_cells *.held_frame*] -to [get_clocks clk]
-set_false_path -hold -from [get_cells *.held_frame*] -to [get_clocks clk]
-
-# SPI request to clk
-# Command, address and write data are held from the request toggle until the clk side has taken them
-set spi_held [get_cells {*.held_command* *.held_addr* *.held_wdata*}]
-set_max_delay 8.68 -ignore_clock_latency -from $spi_held -to [get_clocks clk]
-set_false_path -hold -from $spi_held -to [get_clocks clk]
+# ADC and SPI to clk
+# The held ADC frame and the held SPI command, address and write data are stable from their toggle
+# until the clk side has taken them, and every other signal from these domains enters a two-flop
+# synchronizer whose first stage may go metastable by design. The bound is taken between the clocks,
+# so it cannot reach a path that starts and ends on one clock.
+set_max_delay 8.68 -ignore_clock_latency -from [get_clocks {adc_clk spi_sck}] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks {adc_clk spi_sck}] -to [get_clocks clk]
 
 # clk to SPI
 # read_hold is loaded long before the SPI shift register samples it and is held while it shifts,
 # and the chip reset of the SPI crossing state is released while spi_cs_n is high and SCK idle.
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
-
-# Synchronizers into clk
-# Each first stage samples a toggle or level from the ADC or SPI side and may go metastable by
-# design. The reset synchronizers name their stages alike, but only the clk-domain ones fed from
-# another clock are matched here.
-set sync_first [get_cells *.sync_stage1*]
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks {adc_clk spi_sck}] -to $sync_first
-set_false_path -hold -from [get_clocks {adc_clk spi_sck}] -to $sync_first
 
 # ADC capture soft reset
 # The soft reset bit crosses from clk into the adc_clk reset synchronizer, whose first stage may go metastable

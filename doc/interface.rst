@@ -310,7 +310,7 @@ Bits    Field              Reset   Meaning
                                    values act as 32, which matches any word)
 15:8    energy_threshold   0x20    carrier threshold of the energy detector, about a quarter
                                    of the averaged abs(I) + abs(Q)
-19:16   soft_shift         0       the soft bit is the filtered value divided by 2 to this
+19:16   soft_shift         6       the soft bit is the filtered value divided by 2 to this
                                    power, rounded half up and clamped to -7..+7
 ======= ================== ======= ==============================================================
 

@@ -72,3 +72,6 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $build/place_timing.txt
 
 save_stage place
+
+# Netlist of the placed design, for the equivalence check
+write_verilog $build/place.v

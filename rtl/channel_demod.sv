@@ -92,19 +92,21 @@ module channel_demod (
   end
 
   // Clock gates
+  // Both also open during reset, so that no gated register keeps its power-up
+  // value in a simulator that applies an asynchronous reset only on its edge.
   logic energy_clk;
   logic datapath_clk;
 
   clock_gate u_energy_gate (
     .clk(clk),
-    .enable(enable_q),
+    .enable(enable_q || !rst_n),
     .scan_en(scan_en),
     .gclk(energy_clk)
   );
 
   clock_gate u_datapath_gate (
     .clk(clk),
-    .enable(datapath_on),
+    .enable(datapath_on || !rst_n),
     .scan_en(scan_en),
     .gclk(datapath_clk)
   );

@@ -56,7 +56,7 @@ module decoder #(
 
   clock_gate u_clock_gate (
     .clk(clk),
-    .enable(clock_enable),
+    .enable(clock_enable || !rst_n),
     .scan_en(scan_en),
     .gclk(gclk)
   );

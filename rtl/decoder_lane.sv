@@ -215,7 +215,7 @@ module decoder_lane
   for (genvar index = 0; index < 7; index++) begin : g_group_gate
     clock_gate u_gate (
       .clk(clk),
-      .enable(group_enable[index]),
+      .enable(group_enable[index] || !rst_n),
       .scan_en(scan_en),
       .gclk(group_clk[index])
     );

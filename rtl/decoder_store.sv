@@ -28,7 +28,7 @@ module decoder_store
 
   clock_gate u_shift_gate (
     .clk(clk),
-    .enable(shift),
+    .enable(shift || !rst_n),
     .scan_en(scan_en),
     .gclk(shift_clk)
   );

@@ -41,7 +41,7 @@ module mbist_controller #(
 
   clock_gate u_bist_gate (
     .clk(clk),
-    .enable(start || (state != IDLE)),
+    .enable(start || (state != IDLE) || !rst_n),
     .scan_en(scan_en),
     .gclk(bist_clk)
   );

@@ -55,7 +55,7 @@ module sram_512x64 (
 
   clock_gate u_read_gate (
     .clk(clk),
-    .enable(func_read_pending || bist_read_pending),
+    .enable(func_read_pending || bist_read_pending || !bist_rst_n),
     .scan_en(scan_en),
     .gclk(read_clk)
   );

@@ -1,0 +1,46 @@
+# crowberry-rx build and checks
+#
+# make model            reference vectors in tests/cases
+# make bench            the top-level testbench, every run
+# make units            unit tests of the decoder, demodulator, host port and BIST
+# make place            synthesis, floorplan, power grid and placement
+# make ci               what CI runs on every landing
+
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF_CONFIG = signoff/crowberry_rx.toml
+
+include flow/flow.mk
+
+# The placed netlist is the one that CI proves equal to the RTL
+EQUIV_NETLIST = $(LAYOUT_DIR)/place.v
+include tools/equivalence.mk
+
+.PHONY: model model-check bench units signoff-function early equivalence ci
+
+model:
+	$(PYTHON) model/generate.py --out tests/cases
+
+model-check:
+	$(PYTHON) model/generate.py --check
+
+bench:
+	bash tb/run.sh
+
+units:
+	bash tests/decoder/run.sh
+	bash tests/demod/run.sh
+	bash tests/host/run.sh
+	bash tests/mbist/run.sh
+
+# Sign-off's own checks on the sources: lock, design.json, the bench and the mutants
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# Sign-off's constraint and tap checks on the placed layout
+early: $(LAYOUT_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def
+
+ci: model-check signoff-function place check-floorplan equivalence early
+
+$(LAYOUT_DIR)/place.v: $(LAYOUT_DIR)/place.odb
