@@ -76,7 +76,11 @@ module adc_capture (
     if (!adc_rst_n) begin
       assembly <= '0;
     end else if (word_taken && !frame_complete) begin
-      assembly[10*word_position +: 10] <= data_q;
+      for (int position = 0; position < 7; position++) begin
+        if (word_position == 3'(position)) begin
+          assembly[10*position +: 10] <= data_q;
+        end
+      end
     end
   end
 

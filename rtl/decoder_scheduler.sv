@@ -81,8 +81,11 @@ module decoder_scheduler (
           full[entry] <= 1'b0;
         end else if (arriving[entry]) begin
           full[entry] <= 1'b1;
+          // The entry's own row is rewritten too, so that bits left from its previous
+          // block never make two waiting entries each older than the other.
           for (int other = 0; other < 8; other++) begin
             older[other][entry] <= full[other] || (arriving[other] && other < entry);
+            older[entry][other] <= arriving[other] && entry < other;
           end
         end
       end

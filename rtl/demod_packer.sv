@@ -55,7 +55,11 @@ module demod_packer (
     if (!rst_n) begin
       collected <= '0;
     end else if (bit_valid && !word_complete) begin
-      collected[4*bit_index[3:0] +: 4] <= soft_q;
+      for (int position = 0; position < 15; position++) begin
+        if (bit_index[3:0] == 4'(position)) begin
+          collected[4*position +: 4] <= soft_q;
+        end
+      end
     end
   end
 

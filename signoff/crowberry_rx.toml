@@ -70,3 +70,4 @@ name = [
     "u_pad_scan_out_3.u_cell/pad",
 ]
 reason = "pad outside pins drive the 10 pF board load, within the pads' delay tables"
+

@@ -10,8 +10,11 @@ module decoder_tb;
   localparam int PAYLOAD_WORDS = 102;
 
   // Clock and reset
+  // The collars take the chip reset, as in the chip, so a decoder reset alone
+  // leaves them running.
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic chip_rst_n = 1'b0;
   real  period_ns = 8.68;
 
   always #(period_ns / 2.0) clk = !clk;
@@ -77,7 +80,7 @@ module decoder_tb;
     .stall(stall),
     .busy_cycles(busy_cycles),
     .bist_clk(clk),
-    .bist_rst_n(rst_n),
+    .bist_rst_n(chip_rst_n),
     .bist_start(1'b0),
     .bist_inject(6'd0),
     .bist_done(bist_done),
@@ -154,6 +157,28 @@ module decoder_tb;
     end
   end
 
+  // Refused blocks
+  // A block_done taken while the decoder and its channel are out of reset
+  // must find its half free and show it full one cycle later.
+  logic [3:0] offered = '0;
+  logic [3:0] offered_half = '0;
+  int         refused = 0;
+
+  always @(posedge clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      if (block_done[channel] && rst_n && chan_rst_n[channel] && !bist_clear && half_full[channel][block_half[channel]]) begin
+        fail($sformatf("block on channel %0d half %0d refused, half still full", channel, block_half[channel]));
+        refused++;
+      end
+      if (offered[channel] && rst_n && chan_rst_n[channel] && !half_full[channel][offered_half[channel]]) begin
+        fail($sformatf("block on channel %0d half %0d not taken", channel, offered_half[channel]));
+        refused++;
+      end
+      offered[channel] <= block_done[channel] && rst_n && chan_rst_n[channel] && !bist_clear && !half_full[channel][block_half[channel]];
+      offered_half[channel] <= block_half[channel];
+    end
+  end
+
   // Slots
   always @(posedge clk) begin
     if (slot_start) begin
@@ -222,6 +247,22 @@ module decoder_tb;
     block_half[channel] <= 1'(half);
     @(posedge clk);
     block_done[channel] <= 1'b0;
+  endtask
+
+  // Blocks ending on every channel in the same cycle
+  // The pulse is driven from one falling edge to the next, so that exactly
+  // one rising edge samples it whatever order the simulator runs processes in.
+  task automatic deliver_all(input int half, input int blocks [4]);
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int word = 0; word < 256; word++) begin
+        buffer[channel][256 * half + word] = decoder_input[blocks[channel]][word];
+      end
+      expected[channel].push_back(blocks[channel]);
+    end
+    block_done <= 4'hF;
+    block_half <= (half == 1) ? 4'hF : 4'h0;
+    @(negedge clk);
+    block_done <= 4'h0;
   endtask
 
   task automatic wait_cycles(input int count);
@@ -361,6 +402,73 @@ module decoder_tb;
     wait_completed(2, 14000);
   endtask
 
+  // Decoder reset at its minimum length with half 0 full on every channel,
+  // first while channel 0 loads and then while it decodes. Each channel then
+  // goes on alternating halves for three blocks, so half 0 is written again.
+  task automatic test_decoder_reset_refill();
+    for (int trial = 0; trial < 2; trial++) begin
+      int start;
+      start = completed;
+      @(negedge clk);
+      deliver_all(0, '{11, 10, 9, 8});
+      if (trial == 0) begin
+        wait_load_word(0, 128);
+      end else begin
+        wait_cycles(3000);
+      end
+
+      @(negedge clk);
+      if (!busy || queue_depth != 4'd3 || half_full != ((trial == 0) ? 8'h55 : 8'h54) || buf_rd_req != ((trial == 0) ? 4'b0001 : 4'b0000)) begin
+        fail($sformatf("trial %0d set-up: busy %b, queue %0d, half_full %b, reads %b", trial, busy, queue_depth, half_full, buf_rd_req));
+      end
+
+      // Reset for four cycles
+      rst_n <= 1'b0;
+      slot_free <= 4'hF;
+      repeat (4) @(negedge clk);
+      if (half_full != '0 || busy || queue_depth != 0 || buf_rd_req != '0 || fb_wr_valid) begin
+        fail($sformatf("trial %0d in reset: half_full %b, busy %b, queue %0d", trial, half_full, busy, queue_depth));
+      end
+      $display("trial %0d: decoder reset released at cycle %0d, half_full %b", trial, cycle, half_full);
+      rst_n <= 1'b1;
+      foreach (expected[channel]) begin
+        expected[channel].delete();
+      end
+
+      // Half 1 in the first cycle after the reset and half 0 in the next, so
+      // the queue then holds all eight halves. Half 1 is written again once
+      // the queue has drained, as the channels' block time allows.
+      deliver_all(1, '{0, 1, 2, 3});
+      if (half_full != 8'hAA) begin
+        fail($sformatf("trial %0d: half_full %b after the first blocks", trial, half_full));
+      end
+      deliver_all(0, '{4, 5, 6, 7});
+      if (half_full != 8'hFF || queue_depth != 4'd7) begin
+        fail($sformatf("trial %0d: half_full %b, queue %0d with eight blocks in", trial, half_full, queue_depth));
+      end
+      wait_completed(start + 8, 8 * 14000);
+
+      @(negedge clk);
+      deliver_all(1, '{9, 10, 11, 8});
+      wait_completed(start + 12, 4 * 14000);
+    end
+    if (refused != 0) begin
+      fail($sformatf("%0d blocks refused", refused));
+    end
+  endtask
+
+  // A half written again while halves that ended after its last block still
+  // wait. The queue must take it as the youngest entry.
+  task automatic test_requeue_order();
+    @(negedge clk);
+    deliver_all(1, '{0, 1, 2, 3});
+    deliver_all(0, '{4, 5, 6, 7});
+    wait_completed(4, 4 * 14000);
+    @(negedge clk);
+    deliver_all(1, '{9, 10, 11, 8});
+    wait_completed(12, 8 * 14000);
+  endtask
+
   // No free slot when the payload is ready
   task automatic test_slot_wait();
     int writes_before;
@@ -403,6 +511,7 @@ module decoder_tb;
 
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
+    chip_rst_n <= 1'b1;
     repeat (5) @(posedge clk);
 
     case (test)
@@ -410,6 +519,8 @@ module decoder_tb;
       "burst": test_burst();
       "channel_reset": test_channel_reset();
       "decoder_reset": test_decoder_reset();
+      "decoder_reset_refill": test_decoder_reset_refill();
+      "requeue_order": test_requeue_order();
       "slot_wait": test_slot_wait();
       default: fail($sformatf("unknown test %s", test));
     endcase

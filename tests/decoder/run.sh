@@ -2,6 +2,7 @@
 # Decoder unit test at one and two lanes; run from anywhere.
 # Usage: tests/decoder/run.sh [test ...]   (default: every test)
 #        CORRUPT=1 tests/decoder/run.sh decode   (model word changed, must fail)
+#        DECODER_RTL=DIR tests/decoder/run.sh    (decoder sources from DIR, e.g. a mutated copy)
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,7 +10,7 @@ build=${DECODER_BUILD:-/var/cache/crowberry/decoder}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
-all_tests=(decode burst channel_reset decoder_reset slot_wait)
+all_tests=(decode burst channel_reset decoder_reset decoder_reset_refill requeue_order slot_wait)
 tests=("$@")
 [ ${#tests[@]} -eq 0 ] && tests=("${all_tests[@]}")
 
@@ -24,22 +25,24 @@ models=(
   "$root/tb/models/sg13g2_slgcp_1.v"
 )
 
+rtl=${DECODER_RTL:-$root/rtl}
+
 sources=(
-  rtl/decoder_pkg.sv
-  rtl/decoder.sv
-  rtl/decoder_scheduler.sv
-  rtl/decoder_loader.sv
-  rtl/decoder_sequencer.sv
-  rtl/decoder_steering.sv
-  rtl/decoder_lane.sv
-  rtl/decoder_transpose.sv
-  rtl/decoder_store.sv
-  rtl/decoder_siso.sv
-  rtl/decoder_output.sv
-  rtl/sram_256x32.sv
-  rtl/sram_256x48.sv
-  rtl/clock_gate.sv
-  rtl/mbist_collar.sv
+  "$rtl/decoder_pkg.sv"
+  "$rtl/decoder.sv"
+  "$rtl/decoder_scheduler.sv"
+  "$rtl/decoder_loader.sv"
+  "$rtl/decoder_sequencer.sv"
+  "$rtl/decoder_steering.sv"
+  "$rtl/decoder_lane.sv"
+  "$rtl/decoder_transpose.sv"
+  "$rtl/decoder_store.sv"
+  "$rtl/decoder_siso.sv"
+  "$rtl/decoder_output.sv"
+  "$rtl/sram_256x32.sv"
+  "$rtl/sram_256x48.sv"
+  "$rtl/clock_gate.sv"
+  "$rtl/mbist_collar.sv"
   tests/decoder/decoder_tb.sv
 )
 
@@ -62,7 +65,7 @@ for lanes in 1 2; do
     "$obj/decoder_tb" +verilator+seed+1 +test="$test" $extra > "$log" 2>&1
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
     worst=$(grep -oE 'decode_cycles_worst [0-9]+' "$log" | awk '{print $2}')
-    printf 'lanes %s  %-14s %-12s worst %s cycles\n' "$lanes" "$test" "${verdict:-no verdict}" "${worst:--}"
+    printf 'lanes %s  %-21s %-12s worst %s cycles\n' "$lanes" "$test" "${verdict:-no verdict}" "${worst:--}"
     [ "${verdict%% *}" = "BENCH" ] && [ "$verdict" = "BENCH PASS" ] || failed=1
   done
 done
