@@ -28,9 +28,9 @@ equiv_libs = $(foreach lib,$(SYNTH_LIBS),$(shell realpath $(lib)))
 # A netlist with scan flops has its chains stitched or about to be, so the pads of its scan
 # outputs no longer see the constant that the RTL ties them to. The check then holds the
 # functional mode. Pads are boxes to the checker, so a constant on the scan_en port stops at its
-# pad: the netlist copy holds the scan enable low at each scan flop that reads the pad's net, and
-# ties the inputs of the scan output pads low as in the RTL. A scan enable pin on any other net is
-# left as it is, so the check still finds it.
+# pad: the netlist copy holds the scan enable low at each scan flop that the pad reaches through
+# buffers and inverter pairs (the scan_en buffer tree), and ties the inputs of the scan output pads
+# low as in the RTL. A scan enable pin on any other net is left as it is, so the check still finds it.
 equiv_scan = $(shell grep -qs '$(EQUIV_SCAN_FLOPS)' $(EQUIV_NETLIST) && echo yes)
 
 # Lane count as synthesis set it, by a configuration beside the netlist or a top parameter
@@ -39,7 +39,7 @@ equiv_lanes = $(if $(LANES),$(if $(wildcard $(SYNTH_DIR)/lanes_config.sv),--conf
 # The netlist copy is edited one statement at a time, by reading up to each semicolon.
 equiv_drop_metal = perl -i -pe 'BEGIN { $$/ = ";" } $$_ = "" if /^\s*$(cell)\s/' $(equiv_inputs)/netlist.v ;
 equiv_tie_scan_pads = perl -i -pe 'BEGIN { $$/ = ";" } s/\.c2p\([^()]*\)/.c2p(1\x27b0)/ if /\.pad\(\s*$(port)\b/' $(equiv_inputs)/netlist.v ;
-equiv_hold_scan_enable = perl -i -pe 'BEGIN { $$/ = ";"; open(my $$in, "<", $$ARGV[0]) or die "$$!\n"; while (<$$in>) { $$net = $$1 if /\.pad\(\s*$(EQUIV_SCAN_ENABLE)\s*\)/ && /\.p2c\(\s*(\\\S+\s|[^()\s]+)\s*\)/ } die "no pad drives $(EQUIV_SCAN_ENABLE)\n" unless defined $$net; $$net =~ s/\s+$$//; } $$held += s/\.SCE\(\s*\Q$$net\E\s*\)/.SCE(1\x27b0)/ if /^\s*$(EQUIV_SCAN_FLOPS)\w*\s/; END { print STDERR "scan enable held low at $$held scan flops\n" }' $(equiv_inputs)/netlist.v
+equiv_hold_scan_enable = $(PYTHON) scripts/hold_scan_enable.py --port $(EQUIV_SCAN_ENABLE) --flops $(EQUIV_SCAN_FLOPS) $(equiv_inputs)/netlist.v
 
 equiv_exit_1 = the netlist differs from the RTL
 equiv_exit_2 = no answer, which is not a pass
