@@ -35,7 +35,7 @@ Review of the plan
        the constraints time as recovery.
      - ``+test=errors`` (back-to-back transactions at 10 MHz, the first
        right after reset, lead time at its minimum), ``+test=resets``
-     - written, not run
+     - passes on the RTL
    * - R2
      - A one-word write flips the request toggle from 0 to 1. If
        ``spi_cs_n`` high also reset the toggle, it would snap back to 0 with
@@ -51,7 +51,7 @@ Review of the plan
        period of the last edge), ``+test=resets`` (ADC capture reset in
        traffic), ``+test=reset_timing`` (a reset in each cycle of a
        crossing)
-     - written, not run
+     - passes on the RTL
    * - R3
      - After the two-flop crossing, frames arrive 31, 32 or 33 ``clk``
        cycles apart. At 50 ppm a 31-cycle gap comes every few hundred
@@ -62,7 +62,7 @@ Review of the plan
        30 cycles, and the frame is held until it is used. The specification
        states a tolerance of 100 ppm either way.
      - ``+test=ppm_fast`` and ``+test=ppm_slow``, each decoding error-free
-     - written, not run
+     - passes on the RTL
    * - R4
      - The host starts BIST while channel 0 writes soft bits and the decoder
        runs. A collar raises ``A_BIST_EN`` next to a functional access, which
@@ -79,7 +79,7 @@ Review of the plan
        injected fail, traffic resumes), and the same run on the final
        netlist. The collar's guard cycles are also checked in the
        memory BIST unit test.
-     - written, not run (netlist run planned)
+     - passes on the RTL, netlist run planned
    * - R5
      - The loader is at word 120 of channel 1 when channel 1 is reset. Its
        full flag clears, the load never completes and the decoder hangs. Or
@@ -92,7 +92,7 @@ Review of the plan
        next entry.
      - ``+test=errors`` (channel reset in the loader's first, middle and last
        cycles and while the block is queued)
-     - written, not run
+     - passes on the RTL and in the decoder's unit bench
    * - R6
      - With an early stop, a block that converges after iteration 3 ends on a
        column half-iteration that wrote 6-bit extrinsics, not decisions. The
@@ -104,7 +104,7 @@ Review of the plan
      - ``+test=workload`` (payloads against the reference model), and the
        decoder unit test on blocks that converge early and blocks that never
        do
-     - bench run written, not run. Unit test planned.
+     - passes (unit bench, 12 model cases; chip bench)
    * - R7
      - A block on air takes over a million cycles and the four decodes about
        47,000 at one lane, so the decoder is busy about 4% of a run. Averaged
@@ -116,7 +116,7 @@ Review of the plan
        limits name.
      - ``+test=virus``, which also checks that the decoder never idles in the
        window, and the IR maps
-     - bench run written, not run. IR maps planned.
+     - bench run passes, IR maps planned
    * - R8
      - Each side of the die carries a 180 um pad cell, a 70 um bond pad and a
        70 um seal-ring offset. A 2.5 mm die leaves 1.86 mm inside the pads
@@ -124,7 +124,7 @@ Review of the plan
      - high
      - The die is the core plus 700 um, about 2.65 mm.
      - the floorplan check in CI, and DRC of the first full pass
-     - planned
+     - floorplan check passes on the placed chip, DRC planned
    * - R9
      - The lane's R' store alone is 3,072 flops, 0.2 mm\ :sup:`2` as scan
        flops. About 8,200 flops and 24,000 other cells make 0.78 mm\ :sup:`2`
@@ -137,7 +137,7 @@ Review of the plan
        channels where pins face are 80 um.
      - the utilization script at RTL freeze, and the overflow of the first
        global route
-     - planned
+     - 48.9% when placed, the utilization script and routing planned
 
 The review also noted that the BIST logic and an ungated clock trunk would
 have taken about a third of the idle allowance. That was not counted as a
@@ -168,9 +168,11 @@ Found since
      - high
      - A decoder reset clears the queue and every channel's half-full flags
        together, and returns a slot being written to free.
-     - ``+test=resets``, which resets the decoder with blocks waiting and
-       then receives at least three further blocks on every channel
-     - written, not run
+     - the decoder's unit bench (``decoder_reset_refill``: half 0 of every
+       channel full, a decoder reset of minimum length, then three further
+       blocks on every channel, each checked against the model), and
+       ``+test=resets``
+     - passes
    * - R11
      - The idle ratio was to be taken against the power of the virus window.
        At real full load the four decodes take about 48,000 of every
@@ -198,4 +200,16 @@ Found since
        none of the crossing exceptions, so capture paths between domains are
        timed for setup and hold at 25 MHz.
      - sign-off timing in the shift mode
-     - planned
+     - constraints written, shift-mode timing after routing planned
+   * - R13
+     - Found by the decoder's unit bench. An entry of the block queue that
+       was set again kept its own row of the age matrix from its previous
+       block. If that half filled again while halves that ended later still
+       waited, two entries each counted as older than the other, no entry was
+       oldest, and the scheduler fell back to entry 0, decoding one half over
+       and over.
+     - high
+     - An arriving entry rewrites its row as well as its column.
+     - the decoder's unit bench (``requeue_order``), which failed before the
+       fix
+     - passes
