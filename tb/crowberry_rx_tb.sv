@@ -210,11 +210,59 @@ module crowberry_rx_tb;
   int marks_queued [4] = '{0, 0, 0, 0};
   logic [31:0] sync_words [4] = '{SYNC_WORD_RESET, SYNC_WORD_RESET, SYNC_WORD_RESET, SYNC_WORD_RESET};
 
+  // Code bits sent inverted. At this SNR the demodulator gives confident
+  // wrong soft values for them, so the decoder has to correct every block.
+  // Each case gets 12 single errors, 4 pairs in a row and 4 pairs in a
+  // column (28 bits). The model decodes this pattern of every case to its
+  // payload at full scale and with the other soft values drawn from 5 to 7
+  // at random, but not always once they go down to 3.
+  localparam int SINGLE_ERRORS = 12;
+  localparam int PAIRED_ERRORS = 4;
+  localparam logic [31:0] ERROR_SEED = 32'h00C0_EA00;
+
+  function automatic block_case with_errors(int case_number);
+    block_case sent;
+    xorshift picker;
+    bit flipped [CODE_BITS];
+    sent = new();
+    sent.rows = cases[case_number].rows;
+    sent.payload = cases[case_number].payload;
+    picker = new(ERROR_SEED + 32'(case_number));
+    for (int n = 0; n < CODE_BITS; n++)
+      flipped[n] = 1'b0;
+    for (int k = 0; k < SINGLE_ERRORS + 2 * PAIRED_ERRORS; k++) begin
+      int position;
+      int partner;
+      bit placed;
+      placed = 1'b0;
+      while (!placed) begin
+        position = int'(picker.next() % CODE_BITS);
+        if (k < SINGLE_ERRORS)
+          partner = -1;
+        else if (k < SINGLE_ERRORS + PAIRED_ERRORS)
+          partner = (position % 64 == 63) ? position - 1 : position + 1;
+        else
+          partner = (position / 64 == 63) ? position - 64 : position + 64;
+        if (!flipped[position] && (partner < 0 || !flipped[partner])) begin
+          flipped[position] = 1'b1;
+          if (partner >= 0)
+            flipped[partner] = 1'b1;
+          placed = 1'b1;
+        end
+      end
+    end
+    for (int n = 0; n < CODE_BITS; n++) begin
+      if (flipped[n])
+        sent.rows[n / 64][n % 64] = ~sent.rows[n / 64][n % 64];
+    end
+    return sent;
+  endfunction
+
   task automatic send_block(input int ch, input int case_number, input int lead_symbols, input bit must_deliver);
     sent_block_t entry;
     adc.send_silence(ch, lead_symbols);
     if (case_number >= 0)
-      adc.send_block(ch, cases[case_number], sync_words[ch], 8);
+      adc.send_block(ch, with_errors(case_number), sync_words[ch], 8);
     else
       adc.send_noise_block(ch, sync_words[ch], 8);
     marks_queued[ch]++;
@@ -472,6 +520,25 @@ module crowberry_rx_tb;
     expect_equal($sformatf("%s: CH_STATUS[%0d].blocks", phase, ch), {24'h0, value[15:8]}, 32'(count));
   endtask
 
+  // Frequency loop state at the end of a block against the offset on air.
+  // CH_STATUS[31:16] counts NCO units of 65536 per turn and sample.
+  localparam real FREQUENCY_TOLERANCE_UNITS = 100.0;
+
+  task automatic expect_frequency_estimates(input string phase);
+    logic [31:0] value;
+    real expected;
+    real estimate;
+    for (int ch = 0; ch < 4; ch++) begin
+      read_register(channel_status_address(ch), value);
+      expected = adc.offset_hz[ch] * 65536.0 / SAMPLE_RATE_HZ;
+      estimate = real'($signed(value[31:16]));
+      $display("%s: channel %0d frequency estimate %0.0f units, offset %0.1f units", phase, ch, estimate, expected);
+      expect_true(estimate > expected - FREQUENCY_TOLERANCE_UNITS && estimate < expected + FREQUENCY_TOLERANCE_UNITS,
+                  $sformatf("%s: channel %0d frequency estimate %0.0f units, offset %0.1f", phase, ch, estimate,
+                            expected));
+    end
+  endtask
+
   // Four blocks ending in one symbol, collected, checked and released
   task automatic four_blocks(input string phase, input int first_case, input bit check_latency);
     int got;
@@ -482,6 +549,7 @@ module crowberry_rx_tb;
     for (int ch = 0; ch < 4; ch++)
       send_block(ch, (first_case + ch) % CASE_COUNT, 4, 1'b1);
     wait_block_ends(4'hF);
+    expect_frequency_estimates(phase);
     collect_payloads(4, 2000.0, 1'b1, 1'b0, got);
     expect_true(got == 4, $sformatf("%s: %0d of 4 payloads arrived", phase, got));
     expect_all_delivered(phase);
@@ -619,9 +687,17 @@ module crowberry_rx_tb;
     expect_register("idle: DEC_BUSY_CYCLES", ADDR_DEC_BUSY_CYCLES, 32'hFFFF_FFFF, 32'h0);
     irq_watch.quiet = 1'b0;
 
-    // A carrier on channel 2 must be seen, or the checks above prove nothing
-    adc.amplitude[2] = 450.0;
-    adc.send_random(2, 200);
+    // A carrier on channel 2 must be seen, or the checks above prove nothing.
+    // Bit 0 sent at an offset of minus the deviation gives a tone that stands
+    // still. Once the Gaussian ramp is over its phase is set to 0, so I stays
+    // at +200 and Q near 0, and the energy level of about 50 rests on the
+    // positive branch of the I magnitude alone.
+    adc.amplitude[2] = 200.0;
+    adc.offset_hz[2] = -DEVIATION_HZ;
+    for (int i = 0; i < 8; i++)
+      adc.send_bits(2, 32'h0, 32);
+    wait_clk_cycles(2000);
+    adc.phase[2] = 0.0;
     wait_clk_cycles(20000);
     expect_register("idle: CH_STATUS[2].carrier with a carrier", channel_status_address(2), 32'h1, 32'h1);
     expect_register("idle: CH_STATUS[1].carrier without one", channel_status_address(1), 32'h1, 32'h0);
@@ -876,7 +952,7 @@ module crowberry_rx_tb;
     int got;
     int depth_before;
     logic [31:0] overflow_status;
-    bit channel_0_taken;
+    bit channel_1_taken;
     power_up();
     set_channels(450.0, 8.0, -30.0e3, -10.0e3, 10.0e3, 30.0e3);
 
@@ -966,18 +1042,18 @@ module crowberry_rx_tb;
     expect_all_delivered("errors round 1");
     expect_register("errors: four slots ready", ADDR_SLOT_STATUS, 32'h0000_00FF, 32'h0000_000F);
 
-    // Round 2 at 100 ppm slow: channel 0 ends first, channels 1 and 2 eight
-    // symbols later and channel 3 eight more, so the decoder takes channel
-    // 0's block and finds no slot while the others queue in that order.
-    // Channel 0 is reset about three symbols after its block ends, which
-    // lands in its load or just after; either outcome is allowed, but a
+    // Round 2 at 100 ppm slow: channel 1 ends first, channel 2 eight symbols
+    // later, channel 0 four more and channel 3 four more, so the decoder takes
+    // channel 1's block and finds no slot while the others queue in that
+    // order. Channel 1 is reset about three symbols after its block ends,
+    // which lands in its load or just after; either outcome is allowed, but a
     // delivered payload must be right. Channel 3 is reset while queued.
     adc.period_ns = 4.0 * period_ns * (1.0 + 100.0e-6);
     forget_blocks();
     for (int ch = 0; ch < 4; ch++)
-      send_block(ch, ch + 8, (ch == 0) ? 4 : (ch == 3) ? 20 : 12, ch == 1 || ch == 2);
-    wait (adc.symbols_sent[0] >= adc.symbols_queued[0] - 7);
-    write_register(ADDR_CONTROL, 32'h0000_000F | (32'h1 << CONTROL_CHANNEL_RESET));
+      send_block(ch, ch + 8, (ch == 1) ? 4 : (ch == 2) ? 12 : (ch == 0) ? 16 : 20, ch == 0 || ch == 2);
+    wait (adc.symbols_sent[1] >= adc.symbols_queued[1] - 7);
+    write_register(ADDR_CONTROL, 32'h0000_000F | (32'h1 << (CONTROL_CHANNEL_RESET + 1)));
     write_register(ADDR_CONTROL, 32'h0000_000F);
     wait_block_ends(4'hF);
     wait_clk_cycles(40000);
@@ -991,46 +1067,61 @@ module crowberry_rx_tb;
     expect_true(int'(value[12:9]) == depth_before - 1, $sformatf("errors: queue depth %0d after removing channel 3, was %0d",
                                                                  value[12:9], depth_before));
 
-    // Round 3 on channels 1 and 2 fills their other halves, and the sync
+    // Round 3 on channels 0 and 2 fills their other halves, and the sync
     // word right after it finds both halves full
-    for (int ch = 1; ch < 3; ch++) begin
+    for (int ch = 0; ch < 3; ch += 2) begin
       send_block(ch, ch + 12, 4, 1'b1);
       adc.send_block_start(ch, sync_words[ch], 40);
     end
-    wait_block_ends(4'h6);
+    wait_block_ends(4'h5);
     wait_clk_cycles(20000);
     read_register(ADDR_IRQ_STATUS, overflow_status);
 
-    // Free the slots; every kept block must now come out right, the dropped
-    // ones never
-    write_register(ADDR_SLOT_RELEASE, 32'h0000_000F);
-    slot_held = '{0, 0, 0, 0};
+    // Each overflow bit must clear on its own write of 1
+    for (int bit_number = 1; bit_number <= IRQ_FB_OVERFLOW; bit_number++) begin
+      if (overflow_status[bit_number]) begin
+        write_register(ADDR_IRQ_STATUS, 32'h1 << bit_number);
+        expect_register($sformatf("errors: IRQ_STATUS[%0d] after its clearing write", bit_number), ADDR_IRQ_STATUS,
+                        32'h1 << bit_number, 32'h0);
+      end
+    end
+
+    // Free three slots and keep slot 3 over the BIST run below; every kept
+    // block must now come out right, the dropped ones never
+    write_register(ADDR_SLOT_RELEASE, 32'h0000_0007);
+    slot_held = '{0, 0, 0, 1};
     write_register(ADDR_IRQ_STATUS, 32'h1 << IRQ_PAYLOAD_READY);
     irq_watch.forget();
     collect_until_idle(3000.0);
     expect_all_delivered("errors after release");
-    channel_0_taken = 1'b0;
+    channel_1_taken = 1'b0;
     for (int b = 0; b < blocks.size(); b++) begin
-      if (blocks[b].channel == 0)
-        channel_0_taken = blocks[b].delivered;
+      if (blocks[b].channel == 1)
+        channel_1_taken = blocks[b].delivered;
       if (blocks[b].channel == 3)
         expect_true(!blocks[b].delivered, "errors: channel 3's block came out after its reset in the queue");
     end
-    if (channel_0_taken)
-      $display("errors: channel 0's block was delivered despite its reset");
+    if (channel_1_taken)
+      $display("errors: channel 1's block was delivered despite its reset");
     else
-      $display("errors: channel 0's block was dropped by its reset");
+      $display("errors: channel 1's block was dropped by its reset");
 
-    // Both channels overflow if channel 0's block held the decoder, else
-    // the one of them that the decoder took instead does not
-    if (channel_0_taken)
-      expect_equal("errors: channel_overflow bits", overflow_status & 32'h0000_001E, 32'h0000_000C);
-    else
-      expect_true((overflow_status & 32'h0000_001E) == 32'h4 || (overflow_status & 32'h0000_001E) == 32'h8,
-                  $sformatf("errors: channel_overflow bits 0x%02h, expected one of channels 1 and 2",
-                            overflow_status & 32'h0000_001E));
-    expect_register("errors: SLOT_STATUS at the end", ADDR_SLOT_STATUS, 32'h0000_00FF, 32'h0);
+    // Both channels overflow if channel 1's block held the decoder. Else the
+    // decoder took channel 2's block, which was queued first, and only
+    // channel 0 overflows.
+    expect_equal("errors: channel_overflow bits", overflow_status & 32'h0000_001E,
+                 channel_1_taken ? 32'h0000_000A : 32'h0000_0002);
+    expect_register("errors: SLOT_STATUS at the end", ADDR_SLOT_STATUS, 32'h0000_00FF, 32'h0000_0008);
     check_words = PAYLOAD_WORDS;
+
+    // The end of BIST frees the slot that was kept ready
+    write_register(ADDR_CONTROL, CONTROL_ALL_RESETS);
+    write_register(ADDR_BIST_CONTROL, 32'h1 << BIST_START);
+    wait_bist_done("errors after traffic", value);
+    expect_equal("errors: BIST_STATUS after traffic", value & 32'h07FF_000F, 32'h1 << BIST_DONE);
+    expect_register("errors: SLOT_STATUS after BIST", ADDR_SLOT_STATUS, 32'h0000_FFFF, 32'h0);
+    expect_register("errors: queue depth after BIST", ADDR_STATUS, 32'h0000_1E00, 32'h0);
+    slot_held = '{0, 0, 0, 0};
   endtask
 
   // ------------------------------------------------------------------
