@@ -4,6 +4,9 @@
 # make bench            the top-level testbench, every run
 # make units            unit tests of the decoder, demodulator, host port and BIST
 # make place            synthesis, floorplan, power grid and placement
+# make route            scan stitching, clock trees, routing
+# make final gds views  final database, full-die GDS and the hand-off views
+# make signoff          the whole sign-off run and the project's own checks
 # make ci               what CI runs on every landing
 
 BUILD ?= build
@@ -15,6 +18,7 @@ include flow/flow.mk
 # The placed netlist is the one that CI proves equal to the RTL
 EQUIV_NETLIST = $(LAYOUT_DIR)/place.v
 include tools/equivalence.mk
+include scripts/checks.mk
 
 .PHONY: model model-check bench units signoff-function early equivalence ci
 

@@ -1,4 +1,4 @@
-# Synthesis and layout to placement, included by the top Makefile or run as make -f flow/flow.mk
+# Synthesis and layout, included by the top Makefile or run as make -f flow/flow.mk
 
 include tools/tools.mk
 
@@ -44,7 +44,7 @@ endef
 
 MODES = func shift bist
 
-.PHONY: synth floorplan place checks congestion picture check-floorplan FORCE
+.PHONY: synth floorplan place checks congestion picture check-floorplan stitch cts grt route final gds views FORCE
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(LAYOUT_DIR)/grid.odb
@@ -76,6 +76,15 @@ $(LAYOUT_DIR)/grid.sha: $(LAYOUT_DIR)/scan.odb FORCE
 $(LAYOUT_DIR)/place.sha: $(LAYOUT_DIR)/grid.odb FORCE
 	$(call stamp,$(LAYOUT_DIR)/grid.def flow/settings.tcl flow/place.tcl $(SDC) constraints/board.sdc,)
 
+$(LAYOUT_DIR)/stitch.sha: $(LAYOUT_DIR)/place.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/place.def flow/settings.tcl flow/stitch.tcl constraints/shift.sdc constraints/board.sdc,)
+$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/stitch.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/stitch.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/cts.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/board.sdc,)
+$(LAYOUT_DIR)/grt.sha: $(LAYOUT_DIR)/cts.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/cts.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/grt.tcl,)
+$(LAYOUT_DIR)/route.sha: $(LAYOUT_DIR)/grt.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/grt.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/route.tcl,)
+
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha
 	/usr/bin/time -f '$* took %e s' $(LAYOUT) flow/$*.tcl > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; exit 1; }
 	@grep -h '^Floorplan:\|^Placed:\|took' $(LAYOUT_DIR)/$*.log || true
@@ -103,5 +112,84 @@ doc/images/placed.png: $(BUILD)/crowberry_rx_placed.png
 check-floorplan: $(LAYOUT_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/place.def --settings flow/settings.tcl \
 	    $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
+# Routed chip
+FINAL_DIR = $(BUILD)/final
+VIEWS_DIR = $(BUILD)/views
+FINAL_DEF = $(FINAL_DIR)/$(TOP).def
+FINAL_GDS = $(FINAL_DIR)/$(TOP).gds
+export FINAL_DIR VIEWS_DIR
+
+stitch: $(LAYOUT_DIR)/stitch.odb
+cts: $(LAYOUT_DIR)/cts.odb
+grt: $(LAYOUT_DIR)/grt.odb
+route: $(LAYOUT_DIR)/route.odb
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+$(FINAL_DEF): $(LAYOUT_DIR)/route.odb flow/final.tcl
+	@mkdir -p $(FINAL_DIR)
+	$(LAYOUT) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
+
+# GDS
+# The kit's cell, pad and SRAM layouts are read where they lie. The seal ring and the metal fill come
+# from the kit's own scripts, which need KLayout with the kit's technology.
+KIT = $(PDK_ROOT)/ihp-sg13g2
+KIT_SCRIPTS = $(KIT)/libs.tech/klayout/tech/scripts
+KLAYOUT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT)/libs.tech/klayout klayout -n sg13g2 -zz
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CHECK_LEFS)
+GDS_LAYOUTS = $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+              $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+
+$(FINAL_DIR)/sealring.gds: $(FINAL_DEF)
+	size=$$(awk '/^UNITS DISTANCE/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' $<); \
+	set -- $$size; $(KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$1 -rd height=$$2 -rd output=$@ > $@.log 2>&1
+	@test -s $@
+
+$(FINAL_DIR)/$(TOP)_unfilled.gds: $(FINAL_DEF) $(FINAL_DIR)/sealring.gds flow/gds.py
+	$(PYTHON) flow/gds.py --def $(FINAL_DEF) --top $(TOP) --map $(PLATFORM_DIR)/sg13g2.map \
+	    --seal-ring $(FINAL_DIR)/sealring.gds --output $@ \
+	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_LAYOUTS),--gds $(gds)) > $(FINAL_DIR)/gds.log 2>&1 \
+	    || { grep -v '^Warning: No mapping' $(FINAL_DIR)/gds.log | tail -20; exit 1; }
+	@grep '^gds:' $(FINAL_DIR)/gds.log
+
+# Metal fill by the kit's script, Metal1 to TopMetal2. Its Activ and GatPoly step takes over half an
+# hour on a die of this size and is left out.
+$(FINAL_GDS): $(FINAL_DIR)/$(TOP)_unfilled.gds
+	/usr/bin/time -f 'fill took %e s' $(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FINAL_DIR)/filling.gds -rd no_activ $< \
+	    > $(FINAL_DIR)/fill.log 2>&1 || { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
+	@mv $(FINAL_DIR)/filling.gds $@
+	@tail -1 $(FINAL_DIR)/fill.log
+
+# Hand-off views
+# Liberty and SPEF for each corner, each in a session of its own, from the functional constraints
+# without the board's driving cell, which would otherwise be counted into every arc of the model.
+VIEW_CORNERS = slow typ fast
+VIEW_SDCS = $(foreach mode,$(MODES),$(VIEWS_DIR)/$(mode).sdc) $(VIEWS_DIR)/board.sdc
+
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEW_SDCS) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).lef
+
+# The abstract is written in the typical corner's session.
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_typ.lib
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_DEF)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/$(TOP).v $@
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/model.sdc: constraints/func.sdc constraints/board.sdc
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' constraints/board.sdc > $(VIEWS_DIR)/model_board.sdc
+	sed 's|^source constraints/board.sdc|source $(VIEWS_DIR)/model_board.sdc|' constraints/func.sdc > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/model.sdc flow/views.tcl flow/scenes.tcl tools/layout_hooks.tcl
+	CORNER=$* VIEW_SDC=$(VIEWS_DIR)/model.sdc $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 FORCE:

@@ -6,3 +6,6 @@ date,stage,record,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-25,placement street from area (previous decoder),2026-12-25-first-placement.rst,0.336,0,-0.713,244,,
 2026-12-25,placement with decoder fence (previous decoder),2026-12-25-first-placement.rst,-0.063,-0.156,-0.722,2279,,
 2026-12-25,placement,2026-12-25-first-placement.rst,0.850,0,-0.664,234,,1460060
+2026-12-25,route without repair (previous decoder queue),2026-12-25-first-route.rst,-1.710,-95.3,0.076,701,0,1526939
+2026-12-25,route (previous decoder queue),2026-12-25-first-route.rst,0.007,0,0.135,701,0,1539295
+2026-12-25,route,2026-12-25-first-route.rst,0.161,0,0.145,669,0,1535217

@@ -1,0 +1,5 @@
+// Bond pad for gate-level simulation: metal only, no function
+module bondpad_70x70 (
+  input wire pad
+);
+endmodule

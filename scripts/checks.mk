@@ -1,0 +1,117 @@
+# The project's own sign-off scripts, included after flow/flow.mk
+
+CHECKS_DIR = $(BUILD)/checks
+SIGNOFF_CONFIG ?= signoff/crowberry_rx.toml
+SIGNOFF_DIR = $(BUILD)/signoff/crowberry_rx
+
+# Inputs: the final layout by default. Each can be pointed at an earlier stage while the layout
+# is not routed yet (CHECK_DEF=$(LAYOUT_DIR)/place.def, TM2_SOURCE=--def ..., and so on).
+CHECK_DEF ?= $(FINAL_DEF)
+CHECK_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+TM2_SOURCE ?= --gds $(FINAL_GDS)
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+POWER_DEF ?= $(CHECK_DEF)
+POWER_SPEF ?= $(wildcard $(VIEWS_DIR)/$(TOP)_typ.spef)
+IR_DIR ?= $(SIGNOFF_DIR)/ir
+IR_MAP_PREFIX ?= $(CHECKS_DIR)/ir_before_hot_spots_
+
+# A block on air, in core cycles, and an idle stretch of 100,000 cycles in carrier sense
+BLOCK_CYCLES = 1064960
+IDLE_FROM_NS = 100000
+IDLE_TO_NS = 968000
+
+OWN_CHECKS = utilization tm2-spacing idle-ratio ir-maps four-state scan-shift
+
+.PHONY: own-checks own-checks-bad-inputs signoff bench-netlist $(OWN_CHECKS)
+
+# Every own check runs even after one has failed, so each is started as a make of its own.
+checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do $(checks_make) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# The sign-off command on every level, then every own script, whatever came before
+signoff: final gds views
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(checks_make) own-checks || status=1; exit $$status
+
+# Utilization
+utilization:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
+	    --out $(CHECKS_DIR)/utilization.txt
+
+# TopMetal2 spacing beside wide lines
+tm2-spacing:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/tm2_spacing.py $(TM2_SOURCE) --out $(CHECKS_DIR)/tm2_spacing.txt \
+	    --markers $(CHECKS_DIR)/tm2_spacing_markers.txt
+
+# Idle ratio
+# Full load is the last block period of the workload run, which holds the four blocks on air and
+# their decoding. Idle is 100,000 cycles of the idle run, 100 us after its start, with the channels
+# enabled in carrier sense and no host transaction.
+ACTIVITY_DIR = $(CHECKS_DIR)/activity
+
+idle-ratio:
+	@mkdir -p $(ACTIVITY_DIR)
+	tools/activity.sh $(ACTIVITY_DIR) $(CHECK_NETLIST) workload last:$(BLOCK_CYCLES) end > $(ACTIVITY_DIR)/workload.out 2>&1; \
+	    status=$$?; cat $(ACTIVITY_DIR)/workload.out; exit $$status
+	tools/activity.sh $(ACTIVITY_DIR) $(CHECK_NETLIST) idle $(IDLE_FROM_NS) $(IDLE_TO_NS) +activity_quiet
+	for run in workload idle; do \
+	    $(PYTHON) scripts/saif_pins.py --saif $(ACTIVITY_DIR)/$$run.saif --def $(POWER_DEF) \
+	        --scope activity_top/bench/dut --out $(ACTIVITY_DIR)/$${run}_pins.saif || exit 1; \
+	    POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(ACTIVITY_DIR)/$${run}_pins.saif \
+	        POWER_SCOPE=activity_top/bench/dut openroad -threads $(THREADS) -exit -no_init scripts/power.tcl \
+	        > $(ACTIVITY_DIR)/$${run}_power.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/$${run}_power.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/idle_ratio.py --idle $(ACTIVITY_DIR)/idle_power.log --load $(ACTIVITY_DIR)/workload_power.log \
+	    --window "netlist $(CHECK_NETLIST), layout $(POWER_DEF)" \
+	    --window "parasitics $(if $(POWER_SPEF),extracted $(POWER_SPEF),estimated from the placement), typical corner, functional mode" \
+	    --window "$$(grep -h '^activity: workload ends' $(ACTIVITY_DIR)/workload.out)" \
+	    --window "full load: test=workload, last $(BLOCK_CYCLES) cycles of the run (one block on air)" \
+	    --window "idle: test=idle, $(IDLE_FROM_NS) to $(IDLE_TO_NS) ns (100,000 cycles in carrier sense)" \
+	    --out $(CHECKS_DIR)/idle_ratio.txt
+
+# IR maps of both rails from the sign-off command's analysis
+ir-maps:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/ir_maps.py --ir-dir $(IR_DIR) --nets VDD VSS --prefix $(IR_MAP_PREFIX) \
+	    --out $(CHECKS_DIR)/ir_maps.txt
+
+# No control output unknown after reset, on the RTL and on the final netlist
+four-state:
+	@mkdir -p $(CHECKS_DIR)
+	tools/four_state.sh $(CHECKS_DIR)/four_state > $(CHECKS_DIR)/four_state.txt 2>&1; status=$$?; \
+	tools/four_state.sh $(CHECKS_DIR)/four_state $(CHECK_NETLIST) >> $(CHECKS_DIR)/four_state.txt 2>&1 || status=1; \
+	cat $(CHECKS_DIR)/four_state.txt; exit $$status
+
+# Scan shift through every chain
+scan-shift:
+	@mkdir -p $(CHECKS_DIR)
+	tools/scan_shift.sh $(CHECKS_DIR)/scan_shift $(SCAN_NETLIST) $(SCAN_CHAINS) > $(CHECKS_DIR)/scan_shift.txt 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/scan_shift.txt; exit $$status
+
+# The whole testbench in the four-state simulator on the final netlist, for the record
+bench-netlist:
+	tools/bench_four_state.sh $(CHECKS_DIR)/bench_netlist $(CHECK_NETLIST)
+
+# Each own script on a bad input, where it must fail
+BAD_DIR = $(CHECKS_DIR)/bad_inputs
+
+own-checks-bad-inputs:
+	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
+	! $(PYTHON) scripts/utilization.py --def $(CHECK_DEF) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --target 40
+	! $(PYTHON) scripts/utilization.py --def $(BAD_DIR)/missing.def --lef $(firstword $(CHECK_LEFS))
+	! $(PYTHON) scripts/tm2_spacing.py --def tests/cases/tm2_close.def
+	! $(PYTHON) scripts/idle_ratio.py --idle $(ACTIVITY_DIR)/workload_power.log --load $(ACTIVITY_DIR)/idle_power.log
+	! $(PYTHON) scripts/ir_maps.py --ir-dir $(BAD_DIR) --prefix $(BAD_DIR)/ir_
+	cp -r rtl $(BAD_DIR)/rtl
+	sed -i "s/      status <= '0;/      status <= 'x;/" $(BAD_DIR)/rtl/interrupt.sv
+	! RTL_DIR=$(BAD_DIR)/rtl tools/four_state.sh $(BAD_DIR)/four_state
+	$(PYTHON) scripts/swap_scan_links.py $(SCAN_NETLIST) $(SCAN_CHAINS) --chain 2 --positions 1000 1001 \
+	    --out $(BAD_DIR)/broken_chain.v
+	! tools/scan_shift.sh $(BAD_DIR)/scan_shift $(BAD_DIR)/broken_chain.v $(SCAN_CHAINS)
+	@echo "every own check failed on its bad input"
