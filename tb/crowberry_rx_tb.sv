@@ -122,6 +122,42 @@ module crowberry_rx_tb;
     end
   endtask
 
+  // Random blocks from the model and the decoder's exact payload for each,
+  // sent without bit errors at full scale. Their payload depends on every
+  // step of the decoder's arithmetic, unlike a codeword's.
+  localparam int NOISE_CASE_COUNT = 2;
+  block_case noise_cases [NOISE_CASE_COUNT];
+
+  task automatic load_noise_cases();
+    for (int n = 0; n < NOISE_CASE_COUNT; n++) begin
+      string block_file;
+      string payload_file;
+      int problems;
+      noise_cases[n] = new();
+      for (int r = 0; r < 64; r++)
+        file_rows[r] = 64'hDEAD_BEEF_DEAD_BEEF;
+      for (int w = 0; w < PAYLOAD_WORDS; w++)
+        file_payload[w] = 32'hDEAD_BEEF;
+      block_file = $sformatf("tests/cases/noise_%02d.hex", n);
+      payload_file = $sformatf("tests/cases/noise_payload_%02d.hex", n);
+      $readmemh(block_file, file_rows);
+      $readmemh(payload_file, file_payload);
+      noise_cases[n].rows = file_rows;
+      noise_cases[n].payload = file_payload;
+
+      // A short file leaves the fill pattern, which also sets the payload's
+      // unused top bits
+      problems = 0;
+      for (int r = 0; r < 64; r++)
+        problems += int'($isunknown(file_rows[r]) || file_rows[r] == 64'hDEAD_BEEF_DEAD_BEEF);
+      for (int w = 0; w < PAYLOAD_WORDS; w++)
+        problems += int'($isunknown(file_payload[w]) || file_payload[w] == 32'hDEAD_BEEF);
+      problems += int'((file_payload[PAYLOAD_WORDS - 1] >> (PAYLOAD_BITS % 32)) != 0);
+      if (problems != 0)
+        fail($sformatf("%s or %s is missing or damaged in %0d places", block_file, payload_file, problems));
+    end
+  endtask
+
   // Register access
   task automatic read_register(input logic [15:0] address, output logic [31:0] data);
     spi.read_word(address, data);
@@ -194,10 +230,18 @@ module crowberry_rx_tb;
     write_register(channel_config_address(ch), {16'h0000, 8'(energy_threshold), 2'b00, 6'(sync_threshold)});
   endtask
 
+  // With soft_shift 0 the soft bit is the filter output clamped to 7, so at
+  // good SNR every soft value is exactly +7 or -7, as the model assumes for
+  // the noise cases.
+  task automatic set_full_scale(input int ch);
+    write_register(channel_config_address(ch), {12'h000, 4'd0, ENERGY_THRESHOLD_RESET, 2'b00, SYNC_THRESHOLD_RESET});
+  endtask
+
   // Blocks on air and what must come back
   typedef struct {
     int channel;
     int case_number;
+    int noise_number;
     bit must_deliver;
     int mark_number;
     bit delivered;
@@ -258,16 +302,12 @@ module crowberry_rx_tb;
     return sent;
   endfunction
 
-  task automatic send_block(input int ch, input int case_number, input int lead_symbols, input bit must_deliver);
+  function automatic void note_block(int ch, int case_number, int noise_number, bit must_deliver);
     sent_block_t entry;
-    adc.send_silence(ch, lead_symbols);
-    if (case_number >= 0)
-      adc.send_block(ch, with_errors(case_number), sync_words[ch], 8);
-    else
-      adc.send_noise_block(ch, sync_words[ch], 8);
     marks_queued[ch]++;
     entry.channel = ch;
     entry.case_number = case_number;
+    entry.noise_number = noise_number;
     entry.must_deliver = must_deliver;
     entry.mark_number = marks_queued[ch];
     entry.delivered = 1'b0;
@@ -275,7 +315,30 @@ module crowberry_rx_tb;
     entry.ready_cycle = 0;
     entry.ready_time = 0.0;
     blocks.push_back(entry);
+  endfunction
+
+  // Case -1 sends random bits whose payload is not checked
+  task automatic send_block(input int ch, input int case_number, input int lead_symbols, input bit must_deliver);
+    adc.send_silence(ch, lead_symbols);
+    if (case_number >= 0)
+      adc.send_block(ch, with_errors(case_number), sync_words[ch], 8);
+    else
+      adc.send_noise_block(ch, sync_words[ch], 8);
+    note_block(ch, case_number, -1, must_deliver);
   endtask
+
+  // A noise case goes out without bit errors, as the model decoded it
+  task automatic send_noise_case(input int ch, input int noise_number, input int lead_symbols, input bit must_deliver);
+    adc.send_silence(ch, lead_symbols);
+    adc.send_block(ch, noise_cases[noise_number], sync_words[ch], 8);
+    note_block(ch, -1, noise_number, must_deliver);
+  endtask
+
+  function automatic string block_name(sent_block_t block);
+    if (block.noise_number >= 0)
+      return $sformatf("noise case %0d", block.noise_number);
+    return $sformatf("case %0d", block.case_number);
+  endfunction
 
   // Latest end of the blocks sent so far on the given channels
   task automatic wait_block_ends(input logic [3:0] channels);
@@ -334,17 +397,19 @@ module crowberry_rx_tb;
       if (blocks[b].channel != entry.channel || blocks[b].delivered)
         continue;
       wrong = 0;
-      if (blocks[b].case_number >= 0) begin
-        for (int w = 0; w < PAYLOAD_WORDS; w++) begin
-          if (word_wanted[w])
-            wrong += $countones(slot_words[w] ^ cases[blocks[b].case_number].payload[w]);
-        end
+      for (int w = 0; w < PAYLOAD_WORDS; w++) begin
+        if (!word_wanted[w])
+          continue;
+        if (blocks[b].noise_number >= 0)
+          wrong += $countones(slot_words[w] ^ noise_cases[blocks[b].noise_number].payload[w]);
+        else if (blocks[b].case_number >= 0)
+          wrong += $countones(slot_words[w] ^ cases[blocks[b].case_number].payload[w]);
       end
       if (wrong == 0 || blocks[b].must_deliver) begin
         chosen = b;
         if (wrong != 0)
-          fail($sformatf("slot %0d, channel %0d: payload of case %0d has %0d wrong bits in %0d words read",
-                         entry.slot, entry.channel, blocks[b].case_number, wrong, read_count));
+          fail($sformatf("slot %0d, channel %0d: payload of %s has %0d wrong bits in %0d words read",
+                         entry.slot, entry.channel, block_name(blocks[b]), wrong, read_count));
       end
     end
 
@@ -360,10 +425,10 @@ module crowberry_rx_tb;
         latency = entry.ready_cycle - block_end_cycle(chosen);
         if (latency > worst_latency)
           worst_latency = latency;
-        $display("payload: channel %0d case %0d in slot %0d, %0d cycles after its last symbol", entry.channel,
-                 blocks[chosen].case_number, entry.slot, latency);
+        $display("payload: channel %0d %s in slot %0d, %0d cycles after its last symbol", entry.channel,
+                 block_name(blocks[chosen]), entry.slot, latency);
       end else begin
-        $display("payload: channel %0d case %0d in slot %0d, not timed", entry.channel, blocks[chosen].case_number,
+        $display("payload: channel %0d %s in slot %0d, not timed", entry.channel, block_name(blocks[chosen]),
                  entry.slot);
       end
     end
@@ -474,8 +539,8 @@ module crowberry_rx_tb;
   task automatic expect_all_delivered(input string phase);
     for (int b = 0; b < blocks.size(); b++) begin
       if (blocks[b].must_deliver && !blocks[b].delivered)
-        fail($sformatf("%s: block of channel %0d (case %0d) was never delivered", phase, blocks[b].channel,
-                       blocks[b].case_number));
+        fail($sformatf("%s: block of channel %0d (%s) was never delivered", phase, blocks[b].channel,
+                       block_name(blocks[b])));
     end
   endtask
 
@@ -539,15 +604,20 @@ module crowberry_rx_tb;
     end
   endtask
 
-  // Four blocks ending in one symbol, collected, checked and released
-  task automatic four_blocks(input string phase, input int first_case, input bit check_latency);
+  // Four blocks ending in one symbol, collected, checked and released. The
+  // channel given as noise_channel sends noise case 0 in place of its codeword.
+  task automatic four_blocks(input string phase, input int first_case, input int noise_channel, input bit check_latency);
     int got;
     longint unsigned bound;
     forget_blocks();
     irq_watch.forget();
     worst_latency = 0;
-    for (int ch = 0; ch < 4; ch++)
-      send_block(ch, (first_case + ch) % CASE_COUNT, 4, 1'b1);
+    for (int ch = 0; ch < 4; ch++) begin
+      if (ch == noise_channel)
+        send_noise_case(ch, 0, 4, 1'b1);
+      else
+        send_block(ch, (first_case + ch) % CASE_COUNT, 4, 1'b1);
+    end
     wait_block_ends(4'hF);
     expect_frequency_estimates(phase);
     collect_payloads(4, 2000.0, 1'b1, 1'b0, got);
@@ -562,13 +632,15 @@ module crowberry_rx_tb;
 
   // ------------------------------------------------------------------
   // test=workload: four channels at 450 kbaud, all clocks at their real
-  // periods, one block each ending in the same symbol
+  // periods, one block each ending in the same symbol. Channel 3 sends a
+  // noise case at full scale.
   task automatic test_workload();
     power_up();
     set_channels(450.0, 8.0, -30.0e3, -10.0e3, 10.0e3, 30.0e3);
+    set_full_scale(3);
     write_register(ADDR_IRQ_MASK, 32'h1 << IRQ_PAYLOAD_READY);
     write_register(ADDR_CONTROL, 32'h0000_000F);
-    four_blocks("workload", 0, 1'b1);
+    four_blocks("workload", 0, 3, 1'b1);
     expect_register("SLOT_STATUS after release", ADDR_SLOT_STATUS, 32'h0000_00FF, 32'h0);
     expect_no_overflow("workload");
     for (int ch = 0; ch < 4; ch++)
@@ -860,12 +932,15 @@ module crowberry_rx_tb;
   // block period. Channels 0 and 1 end first and are pending at the decoder
   // reset; channel 3 ends 100 symbols later and channel 2 sends a block cut
   // by its own reset before a whole one, so both must come out afterwards.
+  // Channel 3 sends noise case 1 at full scale, so the first block decoded
+  // after the decoder reset is checked bit for bit.
   task automatic test_resets();
     logic [31:0] value;
     int got;
     int partial_end;
     power_up();
     set_channels(450.0, 8.0, -30.0e3, -10.0e3, 10.0e3, 30.0e3);
+    set_full_scale(3);
     write_register(ADDR_IRQ_MASK, 32'h1 << IRQ_PAYLOAD_READY);
     write_register(ADDR_CONTROL, 32'h0000_000F);
 
@@ -873,7 +948,7 @@ module crowberry_rx_tb;
     irq_watch.forget();
     send_block(0, 8, 4, 1'b0);
     send_block(1, 9, 4, 1'b0);
-    send_block(3, 11, 104, 1'b1);
+    send_noise_case(3, 1, 104, 1'b1);
     adc.send_silence(2, 4);
     adc.send_block_start(2, sync_words[2], 600);
     partial_end = adc.symbols_queued[2];
@@ -1145,6 +1220,7 @@ module crowberry_rx_tb;
     #1;
     void'($value$plusargs("test=%s", test_name));
     load_cases();
+    load_noise_cases();
     case (test_name)
       "workload": test_workload();
       "virus": test_virus();
