@@ -144,7 +144,16 @@ module registers #(
   assign channel_enable = control[3:0];
   assign channel_soft_reset = control[7:4] | {4{bist_hold_resets}};
   assign decoder_soft_reset = control[8] || bist_hold_resets;
-  assign adc_soft_reset = control[9] || bist_hold_resets;
+
+  // The ADC capture's request crosses into adc_clk, so it leaves a flop and
+  // never a gate that could glitch while control and BIST change together.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_soft_reset <= 1'b0;
+    end else begin
+      adc_soft_reset <= control[9] || bist_hold_resets;
+    end
+  end
 
   // Channel settings
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel

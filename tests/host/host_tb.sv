@@ -514,11 +514,15 @@ module host_tb;
     host_write_one(ADDR_CONTROL, 32'h0000_0105);
     check(channel_enable == 4'h5 && channel_soft_reset == 4'h0 && decoder_soft_reset && !adc_soft_reset, "control outputs");
     bist_hold_resets = 1'b1;
+    // the ADC capture request leaves a flop, one clk later
+    repeat (2) @(posedge clk);
     #1;
     check(channel_soft_reset == 4'hF && decoder_soft_reset && adc_soft_reset, "BIST holds unit resets");
     host_write_one(ADDR_CONTROL, 32'h0000_000F);
     check(channel_soft_reset == 4'hF && decoder_soft_reset && adc_soft_reset, "control write cannot release resets during BIST");
     bist_hold_resets = 1'b0;
+    // the ADC capture request leaves a flop, one clk later
+    repeat (2) @(posedge clk);
     #1;
     check(channel_soft_reset == 4'h0 && !decoder_soft_reset && !adc_soft_reset, "written control applies after BIST");
     host_write_one(ADDR_CONTROL, 32'h0000_0000);
