@@ -142,17 +142,9 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
     place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
         sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 }
-connect_by_abutment
-set io_pads {}
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
-        lappend io_pads [$inst getName]
-    }
-}
-place_bondpad -bond bondpad_70x70 $io_pads -offset [list 5.0 [expr {-$bond_pad_size}]]
-remove_io_rows
-
 # Supplies
+# The pads' own supply rails are joined by abutment below, so the pad pins must be on the chip's
+# supply nets first, or the abutment makes ring nets of its own that the core grid never meets.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^vdd$} -power
@@ -163,5 +155,16 @@ add_global_connection -net VDD -pin_pattern {^VDD!$} -power
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
 add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
+
+connect_by_abutment
+set io_pads {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+        lappend io_pads [$inst getName]
+    }
+}
+place_bondpad -bond bondpad_70x70 $io_pads -offset [list 5.0 [expr {-$bond_pad_size}]]
+remove_io_rows
+
 
 save_stage floorplan

@@ -86,7 +86,15 @@ foreach inst [$block getInsts] {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set name [string map {\\ {}} [$inst getName]]
     set first_stage [string match *sync_stage1* $name]
-    lappend flops [list $inst $domain $inverted $x $y $first_stage]
+    set reset_pin [$inst findITerm RESET_B]
+    set has_reset 0
+    if {$reset_pin ne "NULL" && [$reset_pin getNet] ne "NULL"} {
+        set reset_driver [driver_of [$reset_pin getNet]]
+        if {$reset_driver ne "NULL" && ![string match sg13g2_tie* [[[$reset_driver getInst] getMaster] getName]]} {
+            set has_reset 1
+        }
+    }
+    lappend flops [list $inst $domain $inverted $x $y $first_stage $has_reset]
     incr falling $inverted
 }
 set flop_count [llength $flops]
@@ -188,13 +196,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set order [concat [serpentine $late] $rising]
 
-    # A chain never ends on a synchronizer's first stage: the last flop that is not one moves to the end.
-    if {[lindex $order end 5]} {
+    # A chain never ends on a synchronizer's first stage, and it ends on a flop with a reset, so that
+    # scan_out is known once the reset has acted in functional mode. The last flop that qualifies
+    # moves to the end.
+    if {[lindex $order end 5] || ![lindex $order end 6]} {
         for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-            if {![lindex $order $index 5] && ![lindex $order $index 2]} break
+            if {![lindex $order $index 5] && ![lindex $order $index 2] && [lindex $order $index 6]} break
         }
         if {$index < 0} {
-            error "chain $chain holds only synchronizer first stages"
+            error "chain $chain holds no flop with a reset that may end it"
         }
         set moved [lindex $order $index]
         set order [lreplace $order $index $index]
