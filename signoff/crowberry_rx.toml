@@ -38,76 +38,91 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "sg13g2_IOPadIn"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadIn.v"]
 
 [[macro]]
 name = "sg13g2_IOPadOut4mA"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadOut4mA.v"]
 
 [[macro]]
 name = "sg13g2_IOPadOut16mA"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadOut16mA.v"]
 
 [[macro]]
 name = "sg13g2_IOPadTriOut16mA"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadTriOut16mA.v"]
 
 [[macro]]
 name = "sg13g2_IOPadVdd"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadVdd.v"]
 
 [[macro]]
 name = "sg13g2_IOPadVss"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadVss.v"]
 
 [[macro]]
 name = "sg13g2_IOPadIOVdd"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadIOVdd.v"]
 
 [[macro]]
 name = "sg13g2_IOPadIOVss"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadIOVss.v"]
 
 [[macro]]
 name = "sg13g2_Corner"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_Corner.v"]
 
 [[macro]]
 name = "sg13g2_Filler200"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_Filler200.v"]
 
 [[macro]]
 name = "sg13g2_Filler1000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_Filler1000.v"]
 
 [[macro]]
 name = "sg13g2_Filler2000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_Filler2000.v"]
 
 [[macro]]
 name = "sg13g2_Filler4000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_Filler4000.v"]
 
 [[macro]]
 name = "sg13g2_Filler10000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_Filler10000.v"]
 
 [[macro]]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+model = ["scripts/bondpad_70x70.v"]
 
 # Scan
 [[inserted]]
@@ -147,3 +162,47 @@ name = [
 ]
 reason = "pad outside pins drive the 10 pF board load, within the pads' delay tables"
 
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the chip reset is asserted asynchronously and released through a two-flop synchronizer in each of clk and adc_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test_mode the reset synchronizers pass the rst_n pin straight through, so the tester controls every reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc.request_toggle", "u_core.u_spi.req_toggle"]
+reason = "request toggles of the ADC frame and SPI request handshakes, taken by two-flop synchronizers in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_reset_sync.sync_stage2", "u_core.u_registers.adc_soft_reset"]
+reason = "the ADC capture's reset state into clk, and the ADC capture soft reset request into the adc_clk reset synchronizer, each a single flop output"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc.held_frame", "u_core.u_adc.held_error"]
+reason = "held for a whole frame; frame_q and frame_error load only on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.held_command", "u_core.u_spi.held_addr", "u_core.u_spi.held_wdata"]
+reason = "held from the request toggle until the clk side has taken them on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.read_hold"]
+to = ["u_core.u_spi.miso_shift"]
+reason = "loaded in clk at least 720 ns before the SPI shift register takes it at the last dummy or data bit, and held for 34.7 ns after (host unit bench, read_data_margins)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_core_reset_sync.sync_stage2"]
+reason = "the clk-domain chip reset also clears the SPI side's crossing state; it is released while spi_cs_n is high and SCK idle, which the interface requires for 200 ns after rst_n"

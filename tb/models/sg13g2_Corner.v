@@ -1,0 +1,5 @@
+// Simulation model of a kit cell, written for this project
+
+module sg13g2_Corner ();
+
+endmodule
