@@ -38,6 +38,12 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Scan outputs
+# Outside shift the scan outputs carry the last flop of each chain and nothing reads them, so they
+# get the same bound as irq and no hold check
+set_max_delay 8.68 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
 # Interrupt
 # irq is a flop output that the host samples at any time, so it gets a bound and no hold check
 set_max_delay 8.68 -ignore_clock_latency -to [get_ports irq]

@@ -21,7 +21,7 @@ BLOCK_CYCLES = 1064960
 IDLE_FROM_NS = 100000
 IDLE_TO_NS = 968000
 
-OWN_CHECKS = utilization tm2-spacing idle-ratio ir-maps four-state scan-shift
+OWN_CHECKS = utilization signal-layers tm2-spacing idle-ratio ir-maps four-state scan-shift
 
 .PHONY: own-checks own-checks-bad-inputs signoff bench-netlist $(OWN_CHECKS)
 
@@ -42,6 +42,12 @@ utilization:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
 	    --out $(CHECKS_DIR)/utilization.txt
+
+# Signal wiring on Metal1 to Metal5
+# Stands in for sign-off's top-layer item, which also counts the bond pads' own TopMetal2 metal.
+signal-layers:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/signal_layers.py --def $(CHECK_DEF) --out $(CHECKS_DIR)/signal_layers.txt
 
 # TopMetal2 spacing beside wide lines
 tm2-spacing:
