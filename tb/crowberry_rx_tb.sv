@@ -632,15 +632,15 @@ module crowberry_rx_tb;
 
   // ------------------------------------------------------------------
   // test=workload: four channels at 450 kbaud, all clocks at their real
-  // periods, one block each ending in the same symbol. Channel 3 sends a
+  // periods, one block each ending in the same symbol. Channel 0 sends a
   // noise case at full scale.
   task automatic test_workload();
     power_up();
     set_channels(450.0, 8.0, -30.0e3, -10.0e3, 10.0e3, 30.0e3);
-    set_full_scale(3);
+    set_full_scale(0);
     write_register(ADDR_IRQ_MASK, 32'h1 << IRQ_PAYLOAD_READY);
     write_register(ADDR_CONTROL, 32'h0000_000F);
-    four_blocks("workload", 0, 3, 1'b1);
+    four_blocks("workload", 0, 0, 1'b1);
     expect_register("SLOT_STATUS after release", ADDR_SLOT_STATUS, 32'h0000_00FF, 32'h0);
     expect_no_overflow("workload");
     for (int ch = 0; ch < 4; ch++)
