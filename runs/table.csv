@@ -9,3 +9,4 @@ date,stage,record,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-25,route without repair (previous decoder queue),2026-12-25-first-route.rst,-1.710,-95.3,0.076,701,0,1526939
 2026-12-25,route (previous decoder queue),2026-12-25-first-route.rst,0.007,0,0.135,701,0,1539295
 2026-12-25,route,2026-12-25-first-route.rst,0.161,0,0.145,669,0,1535217
+2026-12-25,route and sign-off (9001dfd),2026-12-25-first-signoff.rst,-3.187 (scan_out; registers +1.602),-9.478,0.084,0,0,1535217
