@@ -116,7 +116,7 @@ Review of the plan
        limits name.
      - ``+test=virus``, which also checks that the decoder never idles in the
        window, and the IR maps
-     - bench run passes, IR maps planned
+     - bench run passes; IR 4.72 mV (VDD) and 4.25 mV (VSS) over the window, maps drawn
    * - R8
      - Each side of the die carries a 180 um pad cell, a 70 um bond pad and a
        70 um seal-ring offset. A 2.5 mm die leaves 1.86 mm inside the pads
@@ -124,7 +124,7 @@ Review of the plan
      - high
      - The die is the core plus 700 um, about 2.65 mm.
      - the floorplan check in CI, and DRC of the first full pass
-     - floorplan check passes on the placed chip, DRC planned
+     - floorplan check passes on the placed chip, DRC not yet run
    * - R9
      - The lane's R' store alone is 3,072 flops, 0.2 mm\ :sup:`2` as scan
        flops. About 8,200 flops and 24,000 other cells make 0.78 mm\ :sup:`2`
@@ -137,12 +137,13 @@ Review of the plan
        channels where pins face are 80 um.
      - the utilization script at RTL freeze, and the overflow of the first
        global route
-     - 48.9% when placed, the utilization script and routing planned
+     - 50.3% when routed (utilization script), routed with 0 violations
 
 The review also noted that the BIST logic and an ungated clock trunk would
 have taken about a third of the idle allowance. That was not counted as a
 fault, but the plan now gates the BIST controller and collars and the SPI
-request side. The idle-ratio script covers it, and it is planned.
+request side. The idle-ratio script covers it; it reads 15.5% on the routed chip, so the
+allowance is still missed.
 
 
 Found since
@@ -187,7 +188,7 @@ Found since
        virus window stays for IR drop.
      - the idle-ratio script on the workload run over a whole block period
        and on ``+test=idle``
-     - planned
+     - the script runs: 15.5% on the routed chip, open
    * - R12
      - In capture (``test_mode`` 1, ``scan_en`` 0) every domain runs on
        ``clk``, so a path such as ``held_wdata`` into the register file
@@ -200,7 +201,7 @@ Found since
        none of the crossing exceptions, so capture paths between domains are
        timed for setup and hold at 25 MHz.
      - sign-off timing in the shift mode
-     - constraints written, shift-mode timing after routing planned
+     - passes: shift-mode sign-off timing of the routed chip, hold +0.084 ns at the fast corner
    * - R13
      - Found by the decoder's unit bench. An entry of the block queue that
        was set again kept its own row of the age matrix from its previous
