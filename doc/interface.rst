@@ -13,25 +13,25 @@ needs attention.
 Ports
 =====
 
-============= === ===== ===== ========================= ====================================
-Port          Dir Width Side  Pad cell                  Function
-============= === ===== ===== ========================= ====================================
-``clk``       in  1     east  ``sg13g2_IOPadIn``        core clock, 115.2 MHz
-``rst_n``     in  1     east  ``sg13g2_IOPadIn``        chip reset, asynchronous, active low
-``adc_clk``   in  1     west  ``sg13g2_IOPadIn``        forwarded ADC clock, 28.8 MHz
-``adc_data``  in  10    west  ``sg13g2_IOPadIn``        ADC word, two's complement
-``adc_frame`` in  1     west  ``sg13g2_IOPadIn``        high on the I0 word
-``spi_sck``   in  1     east  ``sg13g2_IOPadIn``        SPI clock, mode 0, up to 10 MHz
-``spi_cs_n``  in  1     east  ``sg13g2_IOPadIn``        SPI chip select, active low
-``spi_mosi``  in  1     east  ``sg13g2_IOPadIn``        SPI data in
-``spi_miso``  out 1     east  ``sg13g2_IOPadTriOut4mA`` SPI data out, driven only while
-                                                        ``spi_cs_n`` is low
-``irq``       out 1     east  ``sg13g2_IOPadOut4mA``    level interrupt, active high
-``scan_in``   in  4     north ``sg13g2_IOPadIn``        scan chain inputs
-``scan_en``   in  1     north ``sg13g2_IOPadIn``        scan shift enable
-``test_mode`` in  1     north ``sg13g2_IOPadIn``        test mode, 0 in the application
-``scan_out``  out 4     south ``sg13g2_IOPadOut4mA``    scan chain outputs
-============= === ===== ===== ========================= ====================================
+============= === ===== ===== =========================== ====================================
+Port          Dir Width Side  Pad cell                    Function
+============= === ===== ===== =========================== ====================================
+``clk``       in  1     east  ``sg13g2_IOPadIn``          core clock, 115.2 MHz
+``rst_n``     in  1     east  ``sg13g2_IOPadIn``          chip reset, asynchronous, active low
+``adc_clk``   in  1     west  ``sg13g2_IOPadIn``          forwarded ADC clock, 28.8 MHz
+``adc_data``  in  10    west  ``sg13g2_IOPadIn``          ADC word, two's complement
+``adc_frame`` in  1     west  ``sg13g2_IOPadIn``          high on the I0 word
+``spi_sck``   in  1     east  ``sg13g2_IOPadIn``          SPI clock, mode 0, up to 10 MHz
+``spi_cs_n``  in  1     east  ``sg13g2_IOPadIn``          SPI chip select, active low
+``spi_mosi``  in  1     east  ``sg13g2_IOPadIn``          SPI data in
+``spi_miso``  out 1     east  ``sg13g2_IOPadTriOut16mA``  SPI data out, driven only while
+                                                          ``spi_cs_n`` is low
+``irq``       out 1     east  ``sg13g2_IOPadOut16mA``     level interrupt, active high
+``scan_in``   in  4     north ``sg13g2_IOPadIn``          scan chain inputs
+``scan_en``   in  1     north ``sg13g2_IOPadIn``          scan shift enable
+``test_mode`` in  1     north ``sg13g2_IOPadIn``          test mode, 0 in the application
+``scan_out``  out 4     south ``sg13g2_IOPadOut4mA``      scan chain outputs
+============= === ===== ===== =========================== ====================================
 
 In the application ``test_mode``, ``scan_en`` and ``scan_in`` must be tied
 low. The RTL leaves ``scan_in`` unread and ties ``scan_out`` low, since the

@@ -652,8 +652,10 @@ south  ``scan_out[3:0]``                             2 VDD, 2 VSS         4 IOVD
 
 That makes 29 signal pads, 12 core supply pads and 23 I/O supply pads. The
 signal pads of one bus stay together, and the order within a side is set by
-the floorplan script. Inputs use ``sg13g2_IOPadIn``, ``irq`` and ``scan_out``
-use ``sg13g2_IOPadOut4mA``, and ``spi_miso`` uses ``sg13g2_IOPadTriOut4mA``.
+the floorplan script. Inputs use ``sg13g2_IOPadIn`` and ``scan_out`` uses
+``sg13g2_IOPadOut4mA``. ``irq`` uses ``sg13g2_IOPadOut16mA`` and ``spi_miso``
+``sg13g2_IOPadTriOut16mA``, because the 4 mA pad alone takes about 9 ns into
+the 10 pF board load, more than the 8.68 ns bound on ``irq``.
 Each pad kind sits behind its own wrapper module (``pad_input``,
 ``pad_output``, ``pad_tristate``, ``pad_core_vdd``, ``pad_core_vss``,
 ``pad_io_vdd``, ``pad_io_vss``).
