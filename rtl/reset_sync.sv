@@ -21,7 +21,15 @@ module reset_sync (
     end
   end
 
-  // In test mode the tester drives the reset straight from the pin.
-  assign rst_n_out = test_mode ? arst_n : sync_stage2;
+  // In test mode the tester drives the reset straight from the pin. The
+  // bypass is one kit mux, because synthesis otherwise merges it into logic
+  // where the pin stays connected with test_mode low, and the crossing check
+  // then sees the raw reset reach every register of the domain.
+  sg13g2_mux2_1 u_bypass (
+    .A0(sync_stage2),
+    .A1(arst_n),
+    .S(test_mode),
+    .X(rst_n_out)
+  );
 
 endmodule

@@ -173,17 +173,12 @@ reason = "pad outside pins drive the 10 pF board load, within the pads' delay ta
 
 
 # Crossings
+# The shift mode's SDC holds rst_n at 1, so rst_n starts no crossing there and has no entry for it.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "the chip reset is asserted asynchronously and released through a two-flop synchronizer in each of clk and adc_clk"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test_mode the reset synchronizers pass the rst_n pin straight through, so the tester controls every reset"
 
 [[crossing]]
 scheme = "synchroniser"
