@@ -232,23 +232,24 @@ module crowberry_rx (
 
   // South side, scan outputs
   // The chains are stitched in the layout, which replaces these ties and
-  // connects scan_in_core to the first flop of each chain.
-  pad_output u_pad_scan_out_0 (
+  // connects scan_in_core to the first flop of each chain. The 16 mA pads keep
+  // the last flop of a chain inside the clk period into the 10 pF board load.
+  pad_output_strong u_pad_scan_out_0 (
     .pad(scan_out[0]),
     .from_core(1'b0)
   );
 
-  pad_output u_pad_scan_out_1 (
+  pad_output_strong u_pad_scan_out_1 (
     .pad(scan_out[1]),
     .from_core(1'b0)
   );
 
-  pad_output u_pad_scan_out_2 (
+  pad_output_strong u_pad_scan_out_2 (
     .pad(scan_out[2]),
     .from_core(1'b0)
   );
 
-  pad_output u_pad_scan_out_3 (
+  pad_output_strong u_pad_scan_out_3 (
     .pad(scan_out[3]),
     .from_core(1'b0)
   );
