@@ -30,7 +30,7 @@ Port          Dir Width Side  Pad cell                    Function
 ``scan_in``   in  4     north ``sg13g2_IOPadIn``          scan chain inputs
 ``scan_en``   in  1     north ``sg13g2_IOPadIn``          scan shift enable
 ``test_mode`` in  1     north ``sg13g2_IOPadIn``          test mode, 0 in the application
-``scan_out``  out 4     south ``sg13g2_IOPadOut4mA``      scan chain outputs
+``scan_out``  out 4     south ``sg13g2_IOPadOut16mA``     scan chain outputs
 ============= === ===== ===== =========================== ====================================
 
 In the application ``test_mode``, ``scan_en`` and ``scan_in`` must be tied

@@ -512,6 +512,15 @@ The chip reset asserts asynchronously and is released in each domain after two
 edges of that domain's clock. The 100 ns covers two ``adc_clk`` periods
 (69.4 ns) with margin.
 
+Every ``reset_sync`` ends in a kit mux (``sg13g2_mux2_1``) that passes the
+second flop in the application and the ``rst_n`` pin in test mode. Written as
+plain logic, the bypass is merged by synthesis into gates where the pin stays
+connected with ``test_mode`` low, so the raw reset appears to reach every
+register and clock gate enable of the domain. With the mux as one cell,
+the pin reaches only the synchronizer flops while ``test_mode`` is low. The
+synchronized resets themselves are ``clk``-domain signals, and the clock gate
+enables and the register file may use them as data.
+
 Each soft reset is a ``reset_sync`` whose flops are cleared asynchronously by
 the ``rst_n`` pin and whose D input is the inverted soft bit. A unit reset
 therefore asserts at once with the chip reset, asserts two ``clk`` edges after
@@ -652,13 +661,17 @@ south  ``scan_out[3:0]``                             2 VDD, 2 VSS         4 IOVD
 
 That makes 29 signal pads, 12 core supply pads and 23 I/O supply pads. The
 signal pads of one bus stay together, and the order within a side is set by
-the floorplan script. Inputs use ``sg13g2_IOPadIn`` and ``scan_out`` uses
-``sg13g2_IOPadOut4mA``. ``irq`` uses ``sg13g2_IOPadOut16mA`` and ``spi_miso``
-``sg13g2_IOPadTriOut16mA``, because the 4 mA pad alone takes about 9 ns into
-the 10 pF board load, more than the 8.68 ns bound on ``irq``.
+the floorplan script. Inputs use ``sg13g2_IOPadIn``. ``irq`` and ``scan_out``
+use ``sg13g2_IOPadOut16mA`` and ``spi_miso`` ``sg13g2_IOPadTriOut16mA``,
+because the 4 mA pad alone takes about 8.6 ns into the 10 pF board load at the
+slow corner, which leaves nothing of the 8.68 ns output bound for the flop and
+the wire to the pad. The 16 mA pad takes about 4.2 ns into the same load. The
+last flop of a scan chain can sit anywhere in the core, so ``scan_out`` needs
+that margin as much as ``irq`` does.
 Each pad kind sits behind its own wrapper module (``pad_input``,
-``pad_output``, ``pad_tristate``, ``pad_core_vdd``, ``pad_core_vss``,
-``pad_io_vdd``, ``pad_io_vss``).
+``pad_output_strong``, ``pad_tristate``, ``pad_core_vdd``, ``pad_core_vss``,
+``pad_io_vdd``, ``pad_io_vss``). The 4 mA wrapper ``pad_output`` is no longer
+instantiated.
 
 
 Floorplan and power grid
