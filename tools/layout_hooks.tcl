@@ -1,8 +1,8 @@
 # Layout steps that use commands or options of laypnr's own, called by name from flow/
 
 # Clock tree: laypnr bounds skew and sink slew in the tree builder itself.
-proc build_clock_tree {cluster skew slew} {
-    clock_tree_synthesis -sink_clustering_size $cluster -max_skew $skew -max_slew $slew
+proc build_clock_tree {cluster skew slew buffers} {
+    clock_tree_synthesis -sink_clustering_size $cluster -max_skew $skew -max_slew $slew -buf_list $buffers
 }
 
 # Timing on extracted wires, for reports
