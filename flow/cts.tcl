@@ -39,65 +39,91 @@ puts "Clock tree: [llength $macro_clocks] macro clock pins taken off their nets"
 # The skew bound keeps the tree builder from trading skew for slack, and leaves the registers at
 # the ports within the 300 ps that sign-off allows around their mean. Sinks aim at the 150 ps
 # clock-pin slew of sign-off.
-build_clock_tree 8 0.25 0.15
+# Buffers only, up to the x8 size. Against the builder's own choice of inverters and x16 cells,
+# this cut the estimated clock power in idle by a tenth, most of it in the ungated trunk, and
+# left the skew lower.
+set clock_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+build_clock_tree 8 0.25 0.15 $clock_tree_buffers
 
-# Hang each macro clock pin on the nearest leaf of its own tree with room for one more sink.
-proc leaf_nets {root} {
+# Macro clock pins back on the tree
+# Each pin goes on the nearest leaf of its own tree that has room for one more pin. A leaf is a net
+# that drives registers after an even number of inverters, so the macro is clocked on the same edge.
+# The nets of buffers added here are never leaves, so no pin hangs behind another macro's buffer.
+proc tree_leaves {root} {
     set leaves {}
-    set pending [list $root]
+    set pending [list [list $root 0]]
     while {[llength $pending]} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net inversions
         set pending [lrange $pending 1 end]
-        set sinks 0
+        set loads 0
+        set registers 0
         foreach pin [$net getITerms] {
             if {[$pin getIoType] ne "INPUT"} continue
+            incr loads
             set cell [$pin getInst]
-            set output [$cell findITerm X]
-            if {[regexp {^sg13g2_buf_} [[$cell getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-            } else {
-                incr sinks
+            set master [[$cell getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                set inverting [string match sg13g2_inv_* $master]
+                set output [$cell findITerm [expr {$inverting ? "Y" : "X"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$inversions + $inverting}]]
+                }
+            } elseif {[[$cell getMaster] isSequential]} {
+                incr registers
             }
         }
-        if {$sinks} {
-            lappend leaves [list $net $sinks]
+        if {$registers && $inversions % 2 == 0} {
+            lappend leaves [list $net $loads]
         }
     }
     return $leaves
 }
 
+set leaves_of {}
 foreach entry $macro_clocks {
     lassign $entry pin root_name
-    set root [$block findNet $root_name]
+    if {![dict exists $leaves_of $root_name]} {
+        dict set leaves_of $root_name [tree_leaves [$block findNet $root_name]]
+    }
+}
+
+foreach entry $macro_clocks {
+    lassign $entry pin root_name
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Distance to the nearest pin of a leaf, where the new wire will join it
+    set leaves [dict get $leaves_of $root_name]
     set best ""
-    foreach leaf [leaf_nets $root] {
-        lassign $leaf net sinks
-        if {$sinks >= 8} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $net $distance]
+    for {set index 0} {$index < [llength $leaves]} {incr index} {
+        lassign [lindex $leaves $index] net loads
+        if {$loads >= 8} continue
+        foreach other [$net getITerms] {
+            lassign [$other getAvgXY] found x y
+            if {!$found} continue
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $index $distance $x $y]
+            }
         }
     }
     if {$best eq ""} {
         error "no leaf of $root_name has room for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
     }
-    $pin connect [lindex $best 0]
-    puts [format "Clock tree: %s/%s on %s, %.0f um from its driver" [[$pin getInst] getName] \
-        [[$pin getMTerm] getName] [[lindex $best 0] getName] [expr {[lindex $best 1] / double($dbu)}]]
+    lassign $best index distance join_x join_y
+    lassign [lindex $leaves $index] net loads
+    dict set leaves_of $root_name [lreplace $leaves $index $index [list $net [expr {$loads + 1}]]]
+    $pin connect $net
+    puts [format "Clock tree: %s/%s on %s, %.0f um from its nearest pin" [[$pin getInst] getName] \
+        [[$pin getMTerm] getName] [$net getName] [expr {$distance / double($dbu)}]]
 
-    # A leaf that lies far from the pin gets a buffer next to the pin, so the long wire does not
-    # slow the edges of the flops on that leaf.
-    if {[lindex $best 1] > 60 * $dbu} {
-        set outward [expr {[[$pin getInst] getOrient] eq "MX" ? 10.0 : -10.0}]
+    # A pin far from its leaf gets a buffer where the new wire leaves the leaf, so the long wire
+    # loads that buffer and not the registers' leaf driver.
+    if {$distance > 60 * $dbu} {
         insert_buffer -buffer_cell sg13g2_buf_4 \
             -load_pins [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
-            -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + $outward}]] \
+            -location [list [expr {$join_x / double($dbu)}] [expr {$join_y / double($dbu)}]] \
             -buffer_name macro_clock_buffer -net_name macro_clock
     }
 }
