@@ -33,7 +33,6 @@ rtl/pad_core_vss.sv
 rtl/pad_input.sv
 rtl/pad_io_vdd.sv
 rtl/pad_io_vss.sv
-rtl/pad_output.sv
 rtl/pad_output_strong.sv
 rtl/pad_tristate.sv
 rtl/registers.sv
