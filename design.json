@@ -35,7 +35,6 @@
   "rtl/pad_input.sv",
   "rtl/pad_io_vdd.sv",
   "rtl/pad_io_vss.sv",
-  "rtl/pad_output.sv",
   "rtl/pad_output_strong.sv",
   "rtl/pad_tristate.sv",
   "rtl/registers.sv",
@@ -103,7 +102,6 @@
   "RM_IHPSG13_1P_256x48_c2_bm_bist",
   "RM_IHPSG13_1P_256x32_c2_bm_bist",
   "sg13g2_IOPadIn",
-  "sg13g2_IOPadOut4mA",
   "sg13g2_IOPadOut16mA",
   "sg13g2_IOPadTriOut16mA",
   "sg13g2_IOPadVdd",

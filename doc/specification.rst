@@ -670,8 +670,7 @@ last flop of a scan chain can sit anywhere in the core, so ``scan_out`` needs
 that margin as much as ``irq`` does.
 Each pad kind sits behind its own wrapper module (``pad_input``,
 ``pad_output_strong``, ``pad_tristate``, ``pad_core_vdd``, ``pad_core_vss``,
-``pad_io_vdd``, ``pad_io_vss``). The 4 mA wrapper ``pad_output`` is no longer
-instantiated.
+``pad_io_vdd``, ``pad_io_vss``).
 
 
 Floorplan and power grid

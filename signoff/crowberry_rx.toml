@@ -42,13 +42,6 @@ model = ["tb/models/sg13g2_IOPadIn.v"]
 lib = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 
 [[macro]]
-name = "sg13g2_IOPadOut4mA"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-model = ["tb/models/sg13g2_IOPadOut4mA.v"]
-lib = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-
-[[macro]]
 name = "sg13g2_IOPadOut16mA"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"

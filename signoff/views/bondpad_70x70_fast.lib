@@ -1,6 +1,6 @@
 /* Timing view of the kit's 70 um bond pad, written for this project: the pad
-   is metal alone, so it has one pin, no arcs and no power. Its capacitance
-   comes from extraction. */
+   is metal alone, so it has one pin, no arcs and no power. The pin is an
+   input, as in the LEF. Its capacitance comes from extraction. */
 library (bondpad_70x70_fast_1p32V_m40C) {
   delay_model : table_lookup;
   capacitive_load_unit (1,pf);
@@ -22,7 +22,7 @@ library (bondpad_70x70_fast_1p32V_m40C) {
     dont_touch : true;
     dont_use : true;
     pin (pad) {
-      direction : inout;
+      direction : input;
       capacitance : 0.0;
     }
   }
