@@ -569,10 +569,25 @@ register file configuration               1          a register write, or chip r
 register file slot state                  1          a slot event, a release, BIST end, reset
 register file read path                   1          a host read or its frame-buffer answer
 SPI request side (``clk`` end)            1          a request or its read data
+ADC frame register (``frame_q``)          1          a frame is taken from the crossing
+ADC held frame (``adc_clk``)              1          a frame is complete
+ADC assembly words (``adc_clk``)          7          the word's position arrives
+decoder scheduler                         1          the decoder root gate is open, or an
+                                                     entry arrives or a full one leaves
+interrupt status and mask                 1          an event, or a write to ``IRQ_STATUS``
+                                                     or ``IRQ_MASK``
 ========================================= ========== ===========================================
 
-Only the trunk up to the gates and a few control registers run ungated. Every
-gate's test enable is ``scan_en``, so shift opens all of them.
+Like the register file's gates, the last five rows are also open while their
+unit is in reset, and their flops keep their own load condition, so a gated
+group loads in exactly the cycles that this condition selects. The ADC request
+toggle stays on ``adc_clk`` because it is the source of the crossing.
+
+Only the trunk up to the gates and 223 flops run ungated: the reset and
+crossing synchronizers, the ADC pad flops and word counter, the SPI shift
+domain (whose clock stops between transactions), and single control flops
+such as the gate enables and the ``irq`` output. Every gate's test enable is
+``scan_en``, so shift opens all of them.
 
 The idle ratio is the power of the ``test=idle`` run divided by that of the
 ``test=workload`` run, taken over a whole block period of sustained

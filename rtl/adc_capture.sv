@@ -13,6 +13,7 @@ module adc_capture (
   input  logic            adc_chip_rst_n,
   input  logic [9:0]      adc_data,
   input  logic            adc_frame,
+  input  logic            scan_en,
 
   // clk side
   input  logic            clk,
@@ -70,18 +71,33 @@ module adc_capture (
   end
 
   // Frame assembly
+  // Each of the seven assembled words has its own clock gate, because a word
+  // is loaded in one cycle of eight.
   logic [69:0] assembly;
 
-  always_ff @(posedge adc_clk or negedge adc_rst_n) begin
-    if (!adc_rst_n) begin
-      assembly <= '0;
-    end else if (word_taken && !frame_complete) begin
-      for (int position = 0; position < 7; position++) begin
-        if (word_position == 3'(position)) begin
-          assembly[10*position +: 10] <= data_q;
-        end
+  for (genvar position = 0; position < 7; position++) begin : g_word
+    logic       word_load;
+    logic       word_clk;
+    logic [9:0] word_q;
+
+    assign word_load = word_taken && !frame_complete && (word_position == 3'(position));
+
+    clock_gate u_word_gate (
+      .clk(adc_clk),
+      .enable(word_load || !adc_rst_n),
+      .scan_en(scan_en),
+      .gclk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge adc_rst_n) begin
+      if (!adc_rst_n) begin
+        word_q <= '0;
+      end else if (word_load) begin
+        word_q <= data_q;
       end
     end
+
+    assign assembly[10*position +: 10] = word_q;
   end
 
   // Frame error, carried with the next complete frame
@@ -100,18 +116,34 @@ module adc_capture (
   // Held frame and request toggle
   // These are cleared by the chip reset alone, so that a soft reset of the
   // capture never flips the toggle and never shows up as a phantom frame.
+  // The held frame runs on a gated clock, while the toggle stays on adc_clk
+  // as the source of the crossing.
   logic [79:0] held_frame;
   logic        held_error;
   logic        request_toggle;
+  logic        held_clk;
 
-  always_ff @(posedge adc_clk or negedge adc_chip_rst_n) begin
+  clock_gate u_held_gate (
+    .clk(adc_clk),
+    .enable(frame_complete || !adc_chip_rst_n),
+    .scan_en(scan_en),
+    .gclk(held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge adc_chip_rst_n) begin
     if (!adc_chip_rst_n) begin
       held_frame <= '0;
       held_error <= 1'b0;
-      request_toggle <= 1'b0;
     end else if (frame_complete) begin
       held_frame <= {data_q, assembly};
       held_error <= error_pending;
+    end
+  end
+
+  always_ff @(posedge adc_clk or negedge adc_chip_rst_n) begin
+    if (!adc_chip_rst_n) begin
+      request_toggle <= 1'b0;
+    end else if (frame_complete) begin
       request_toggle <= !request_toggle;
     end
   end
@@ -138,25 +170,40 @@ module adc_capture (
   // The toggle is followed but not acted on while the ADC side is in reset.
   logic        toggle_seen;
   logic        toggle_edge;
+  logic        frame_take;
   logic [79:0] frame_q;
+  logic        frame_clk;
 
   assign toggle_edge = toggle_sync != toggle_seen;
+  assign frame_take = toggle_edge && !reset_sync;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       toggle_seen <= 1'b0;
-      frame_q <= '0;
       sample_valid <= 1'b0;
       frame_error <= 1'b0;
       adc_in_reset <= 1'b0;
     end else begin
       toggle_seen <= toggle_sync;
       adc_in_reset <= reset_sync;
-      sample_valid <= toggle_edge && !reset_sync;
-      frame_error <= toggle_edge && !reset_sync && held_error;
-      if (toggle_edge && !reset_sync) begin
-        frame_q <= held_frame;
-      end
+      sample_valid <= frame_take;
+      frame_error <= frame_take && held_error;
+    end
+  end
+
+  // Frame register, clocked once a frame
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(frame_take || !core_rst_n),
+    .scan_en(scan_en),
+    .gclk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_q <= '0;
+    end else if (frame_take) begin
+      frame_q <= held_frame;
     end
   end
 

@@ -49,8 +49,7 @@ module decoder #(
   localparam int LANES = DECODER_LANES;
 
   // Root clock gate
-  // Only the scheduler's queue, flags and gate control run on clk, and so do
-  // the bank wrappers, which gate their own clocks.
+  // The scheduler and the bank wrappers take clk and gate their own clocks.
   logic clock_enable;
   logic gclk;
 
@@ -77,6 +76,7 @@ module decoder #(
     .clk(clk),
     .gclk(gclk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .chan_rst_n(chan_rst_n),
     .block_done(block_done),
     .block_half(block_half),

@@ -3,13 +3,15 @@
 // their block_done pulses, lower channel first for pulses in the same cycle.
 // The oldest entry is loaded, decoded and written out, one block at a time.
 // A channel reset drops that channel's entries and any load from its buffer.
-// The scheduler runs on the ungated clock and opens the decoder's root clock
-// gate while a block waits or is in progress.
+// The scheduler opens the decoder's root clock gate while a block waits or is
+// in progress. Its own flops run on a gate of their own, which is open in those
+// cycles too and in every cycle where an entry arrives or leaves.
 
 module decoder_scheduler (
   input  logic            clk,
   input  logic            gclk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [3:0]      chan_rst_n,
   input  logic [3:0]      block_done,
@@ -71,7 +73,22 @@ module decoder_scheduler (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Scheduler clock
+  // A leaving entry that is already empty changes nothing, so only a full one
+  // opens the gate. That keeps it closed while a channel is held in reset.
+  logic queue_update;
+  logic schedule_clk;
+
+  assign queue_update = |(leaving & full) || |arriving;
+
+  clock_gate u_schedule_gate (
+    .clk(clk),
+    .enable(queue_update || clock_enable || !rst_n),
+    .scan_en(scan_en),
+    .gclk(schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       full <= '0;
       older <= '0;
@@ -118,7 +135,7 @@ module decoder_scheduler (
   assign load_abort = state == LOAD && !chan_rst_n[current[2:1]];
   assign block_channel = current[2:1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       current <= '0;
@@ -172,7 +189,7 @@ module decoder_scheduler (
   // load can leave a write request in flight for two cycles.
   logic [3:0] busy_tail;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_tail <= '0;
     end else begin

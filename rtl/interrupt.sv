@@ -4,6 +4,7 @@ module interrupt #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [WIDTH-1:0] event_pulse,
   input  logic             clear_write,
@@ -20,8 +21,21 @@ module interrupt #(
 
   assign clear_bits = clear_write ? clear_data : '0;
 
+  // Status and mask clock, open for an event or a host write to either
+  logic register_update;
+  logic register_clk;
+
+  assign register_update = clear_write || (|event_pulse) || mask_write;
+
+  clock_gate u_register_gate (
+    .clk(clk),
+    .enable(register_update || !rst_n),
+    .scan_en(scan_en),
+    .gclk(register_clk)
+  );
+
   // An event in the cycle of its clearing write keeps the bit set
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= '0;
     end else if (clear_write || (|event_pulse)) begin
@@ -29,7 +43,7 @@ module interrupt #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask <= '0;
     end else if (mask_write) begin

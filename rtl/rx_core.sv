@@ -164,6 +164,7 @@ module rx_core #(
     .adc_chip_rst_n(adc_chip_rst_n),
     .adc_data(adc_data),
     .adc_frame(adc_frame),
+    .scan_en(scan_en),
     .clk(clk),
     .core_rst_n(core_rst_n),
     .adc_reset_active(!adc_rst_n),
@@ -546,6 +547,7 @@ module rx_core #(
   interrupt u_interrupt (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .event_pulse(irq_event),
     .clear_write(irq_clear_write),
     .clear_data(irq_clear_data),

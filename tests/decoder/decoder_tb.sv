@@ -243,9 +243,10 @@ module decoder_tb;
       fail($sformatf("channel %0d half %0d still full", channel, half));
     end
     expected[channel].push_back(block);
+    @(negedge clk);
     block_done[channel] <= 1'b1;
     block_half[channel] <= 1'(half);
-    @(posedge clk);
+    @(negedge clk);
     block_done[channel] <= 1'b0;
   endtask
 
@@ -294,8 +295,9 @@ module decoder_tb;
   endtask
 
   task automatic reset_channel(input int channel, input int length);
+    @(negedge clk);
     chan_rst_n[channel] <= 1'b0;
-    repeat (length) @(posedge clk);
+    repeat (length) @(negedge clk);
     if (half_full[channel] != 2'b00) begin
       fail($sformatf("channel %0d reset left half_full %b", channel, half_full[channel]));
     end
@@ -330,10 +332,12 @@ module decoder_tb;
       end
       expected[channel].push_back(channel + 4);
     end
+    @(negedge clk);
     block_done <= 4'hF;
     block_half <= 4'h0;
-    @(posedge clk);
+    @(negedge clk);
     block_done <= 4'h0;
+    @(posedge clk);
     @(posedge clk);
     if (queue_depth != 4'd3) begin
       fail($sformatf("queue depth %0d with three blocks waiting", queue_depth));

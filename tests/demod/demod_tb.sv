@@ -156,6 +156,7 @@ module demod_tb;
     .adc_chip_rst_n(adc_chip_rst_n),
     .adc_data(adc_data),
     .adc_frame(adc_frame),
+    .scan_en(1'b0),
     .clk(clk),
     .core_rst_n(core_rst_n),
     .adc_reset_active(!adc_rst_n),

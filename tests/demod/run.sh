@@ -43,7 +43,7 @@ yosys -q -p "read_slang --top channel_demod $root/rtl/channel_demod.sv $root/rtl
   tail -n 20 "$build/yosys_demod.log"
   exit 1
 }
-yosys -q -p "read_slang --top adc_capture $root/rtl/adc_capture.sv $root/rtl/sync_2ff.sv; hierarchy -check" \
+yosys -q -p "read_slang --top adc_capture $root/rtl/adc_capture.sv $root/rtl/sync_2ff.sv $root/rtl/clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v; hierarchy -check" \
   > "$build/yosys_capture.log" 2>&1 || {
   tail -n 20 "$build/yosys_capture.log"
   exit 1

@@ -193,6 +193,7 @@ module host_tb;
   ) u_interrupt (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (1'b0),
     .event_pulse (irq_event),
     .clear_write (irq_clear_write),
     .clear_data  (irq_clear_data),
