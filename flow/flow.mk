@@ -30,7 +30,8 @@ SYNTH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
 CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
              $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
 
-export TOP THREADS LANES SDC SYNTH_DIR LAYOUT_DIR NETLIST SYNTH_LIBS SYNTH_LEFS RTL_FILES
+TM2_STRAP_WIDTH ?=
+export TOP THREADS LANES SDC TM2_STRAP_WIDTH SYNTH_DIR LAYOUT_DIR NETLIST SYNTH_LIBS SYNTH_LEFS RTL_FILES
 export SYNTH_SDC = $(SDC)
 
 # Content stamps
@@ -72,7 +73,7 @@ $(LAYOUT_DIR)/macros.sha: $(LAYOUT_DIR)/floorplan.odb FORCE
 $(LAYOUT_DIR)/scan.sha: $(LAYOUT_DIR)/macros.odb FORCE
 	$(call stamp,$(LAYOUT_DIR)/macros.def flow/settings.tcl flow/scan.tcl,)
 $(LAYOUT_DIR)/grid.sha: $(LAYOUT_DIR)/scan.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/scan.def flow/settings.tcl flow/grid.tcl,)
+	$(call stamp,$(LAYOUT_DIR)/scan.def flow/settings.tcl flow/grid.tcl,$(TM2_STRAP_WIDTH))
 $(LAYOUT_DIR)/place.sha: $(LAYOUT_DIR)/grid.odb FORCE
 	$(call stamp,$(LAYOUT_DIR)/grid.def flow/settings.tcl flow/place.tcl $(SDC) constraints/board.sdc,)
 

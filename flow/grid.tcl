@@ -14,7 +14,14 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {8.0 8.0} -sp
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 60.0 -offset 20.0 \
     -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -spacing 6.0 -pitch 60.0 -offset 20.0 \
+# The TopMetal2 straps are 10 um wide since the first IR maps, whose worst drop lay in the
+# decoder street at the core's centre (6 um then; TM2_STRAP_WIDTH=6 rebuilds those maps).
+# TopMetal2 carries no signal, so the width costs no routing.
+set tm2_strap_width 10.0
+if {[info exists ::env(TM2_STRAP_WIDTH)] && $::env(TM2_STRAP_WIDTH) ne ""} {
+    set tm2_strap_width $::env(TM2_STRAP_WIDTH)
+}
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tm2_strap_width -spacing 6.0 -pitch 60.0 -offset 20.0 \
     -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
