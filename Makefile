@@ -5,6 +5,7 @@
 # make units            unit tests of the decoder, demodulator, host port and BIST
 # make place            synthesis, floorplan, power grid and placement
 # make route            scan stitching, clock trees, routing
+# make eco              the scripted change on the routed chip (clock-pin slew)
 # make final gds views  final database, full-die GDS and the hand-off views
 # make signoff          the whole sign-off run and the project's own checks
 # make ci               what CI runs on every landing

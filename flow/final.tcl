@@ -1,7 +1,7 @@
 # Final database, DEF and netlist of the routed chip for sign-off and the GDS
 
 source flow/settings.tcl
-open_stage route no
+open_stage eco no
 
 set final $::env(FINAL_DIR)
 file mkdir $final

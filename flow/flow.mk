@@ -45,7 +45,7 @@ endef
 
 MODES = func shift bist
 
-.PHONY: synth floorplan place checks congestion picture check-floorplan stitch cts grt route final gds views FORCE
+.PHONY: synth floorplan place checks congestion picture check-floorplan stitch cts grt route eco final gds views FORCE
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(LAYOUT_DIR)/grid.odb
@@ -86,6 +86,9 @@ $(LAYOUT_DIR)/grt.sha: $(LAYOUT_DIR)/cts.odb FORCE
 $(LAYOUT_DIR)/route.sha: $(LAYOUT_DIR)/grt.odb FORCE
 	$(call stamp,$(LAYOUT_DIR)/grt.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/route.tcl,)
 
+$(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/route.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/route.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/eco.tcl,)
+
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha
 	/usr/bin/time -f '$* took %e s' $(LAYOUT) flow/$*.tcl > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; exit 1; }
 	@grep -h '^Floorplan:\|^Placed:\|took' $(LAYOUT_DIR)/$*.log || true
@@ -125,10 +128,11 @@ stitch: $(LAYOUT_DIR)/stitch.odb
 cts: $(LAYOUT_DIR)/cts.odb
 grt: $(LAYOUT_DIR)/grt.odb
 route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
-$(FINAL_DEF): $(LAYOUT_DIR)/route.odb flow/final.tcl
+$(FINAL_DEF): $(LAYOUT_DIR)/eco.odb flow/final.tcl
 	@mkdir -p $(FINAL_DIR)
 	$(LAYOUT) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
 
