@@ -137,8 +137,8 @@ $(FINAL_DEF): $(LAYOUT_DIR)/eco.odb flow/final.tcl
 	$(LAYOUT) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
 
 # GDS
-# The kit's cell, pad and SRAM layouts are read where they lie. The seal ring and the metal fill come
-# from the kit's own scripts, which need KLayout with the kit's technology.
+# The kit's cell, pad and SRAM layouts are read where they lie. The seal ring comes from the kit's own
+# script, which needs KLayout with the kit's technology.
 KIT = $(PDK_ROOT)/ihp-sg13g2
 KIT_SCRIPTS = $(KIT)/libs.tech/klayout/tech/scripts
 KLAYOUT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT)/libs.tech/klayout klayout -n sg13g2 -zz
@@ -158,13 +158,13 @@ $(FINAL_DIR)/$(TOP)_unfilled.gds: $(FINAL_DEF) $(FINAL_DIR)/sealring.gds flow/gd
 	    || { grep -v '^Warning: No mapping' $(FINAL_DIR)/gds.log | tail -20; exit 1; }
 	@grep '^gds:' $(FINAL_DIR)/gds.log
 
-# Metal fill by the kit's script, Metal1 to TopMetal2. Its Activ and GatPoly step takes over half an
-# hour on a die of this size and is left out.
-$(FINAL_GDS): $(FINAL_DIR)/$(TOP)_unfilled.gds
-	/usr/bin/time -f 'fill took %e s' $(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FINAL_DIR)/filling.gds -rd no_activ $< \
+# Activ and metal fill, Metal1 to TopMetal2, by our own script. The kit's filler leaves the core's
+# Metal1 to Metal5 under their window density, and its Activ step takes over half an hour here.
+$(FINAL_GDS): $(FINAL_DIR)/$(TOP)_unfilled.gds flow/fill.py
+	/usr/bin/time -f 'fill took %e s' $(PYTHON) flow/fill.py --input $< --top $(TOP) --threads $(THREADS) --output $(FINAL_DIR)/$(TOP)_filling.gds \
 	    > $(FINAL_DIR)/fill.log 2>&1 || { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
-	@mv $(FINAL_DIR)/filling.gds $@
-	@tail -1 $(FINAL_DIR)/fill.log
+	@mv $(FINAL_DIR)/$(TOP)_filling.gds $@
+	@grep '^fill\|took' $(FINAL_DIR)/fill.log
 
 # Hand-off views
 # Liberty and SPEF for each corner, each in a session of its own, from the functional constraints
