@@ -34,9 +34,10 @@ own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(checks_make) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# The sign-off command on every level, then every own script, whatever came before
+# The sign-off command on every level, then every own script, whatever came before. SIGNOFF_FLAGS
+# passes options such as --record.
 signoff: final gds views
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(checks_make) own-checks || status=1; exit $$status
 
 # Utilization
