@@ -91,7 +91,8 @@
    "+test=mbist",
    "+test=resets",
    "+test=reset_timing +verilator+rand+reset+2",
-   "+test=errors"
+   "+test=errors",
+   "+test=matched"
   ]
  },
  "spec": "doc/specification.rst",

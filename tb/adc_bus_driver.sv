@@ -28,6 +28,14 @@ module adc_bus_driver
   real offset_low_hz [4] = '{-40.0e3, -40.0e3, -40.0e3, -40.0e3};
   real offset_high_hz [4] = '{40.0e3, 40.0e3, 40.0e3, 40.0e3};
 
+  // Symbol clock of each transmitter against the ADC's sample clock, in ppm.
+  // At 0 a symbol is exactly 8 samples; otherwise the symbol boundaries drift
+  // through the samples and the receiver's timing has to follow them.
+  real symbol_rate_ppm [4] = '{0.0, 0.0, 0.0, 0.0};
+
+  // With mirror set, every channel gets channel 0's samples
+  bit  mirror = 1'b0;
+
   // Symbol queues hold {off, mark, bit}. A marked symbol records the cycle at
   // which its last sample leaves the bus, which is where latency is measured.
   bit [2:0] channel_0_symbols [$];
@@ -56,6 +64,8 @@ module adc_bus_driver
   bit  window_on [4][3];
   bit  window_mark [4][3];
   int  sample_in_symbol = 0;
+  real symbol_position [4] = '{0.0, 0.0, 0.0, 0.0};
+  bit  last_sample [4] = '{0, 0, 0, 0};
   logic [9:0] frame_words [8];
   int  word_index = 0;
 
@@ -225,12 +235,38 @@ module adc_bus_driver
       real level;
       real in_phase;
       real quadrature;
-      if (sample_in_symbol == 0) begin
-        advance_symbol(ch);
+      if (mirror && ch > 0) begin
+        frame_words[2 * ch] = frame_words[0];
+        frame_words[2 * ch + 1] = frame_words[1];
+        last_sample[ch] = 1'b0;
+        continue;
       end
       frequency = 0.0;
-      for (int d = 0; d < 3; d++)
-        frequency += window_value[ch][d] * pulse[d][sample_in_symbol];
+      if (symbol_rate_ppm[ch] == 0.0) begin
+        if (sample_in_symbol == 0)
+          advance_symbol(ch);
+        for (int d = 0; d < 3; d++)
+          frequency += window_value[ch][d] * pulse[d][sample_in_symbol];
+        last_sample[ch] = (sample_in_symbol == SAMPLES_PER_SYMBOL - 1);
+      end else begin
+        real step;
+        real total;
+        real shape [3];
+        step = (1.0 + symbol_rate_ppm[ch] * 1.0e-6) / SAMPLES_PER_SYMBOL;
+        symbol_position[ch] += step;
+        if (symbol_position[ch] >= 1.0) begin
+          symbol_position[ch] -= 1.0;
+          advance_symbol(ch);
+        end
+        total = 0.0;
+        for (int d = 0; d < 3; d++) begin
+          shape[d] = frequency_pulse(symbol_position[ch] + 0.5 - real'(d));
+          total += shape[d];
+        end
+        for (int d = 0; d < 3; d++)
+          frequency += window_value[ch][d] * shape[d] / total;
+        last_sample[ch] = (symbol_position[ch] + step >= 1.0);
+      end
       phase[ch] += TWO_PI * (DEVIATION_HZ * frequency + offset_hz[ch]) / SAMPLE_RATE_HZ;
       if (phase[ch] > TWO_PI)
         phase[ch] -= TWO_PI;
@@ -255,7 +291,7 @@ module adc_bus_driver
     int ch;
     if (word[0] == 1'b1) begin
       ch = word / 2;
-      if (window_mark[ch][1] && sample_in_symbol == SAMPLES_PER_SYMBOL - 1) begin
+      if (window_mark[ch][1] && last_sample[ch]) begin
         if (mark_count[ch] < MARKS) begin
           mark_cycle[ch][mark_count[ch]] = clk_cycle;
           mark_time[ch][mark_count[ch]] = $realtime;

@@ -192,6 +192,19 @@ module crowberry_rx_tb;
     next_word = 0;
   endtask
 
+  // Reset at power-up: rst_n is low from time zero. A simulator applies an
+  // asynchronous reset only on an edge, and the SPI side's crossing registers
+  // see none while SCK is idle, so SCK runs one period with spi_cs_n high
+  // inside the reset. A chip in silicon needs no edge.
+  task automatic power_on_reset(input real low_ns);
+    rst_n = 1'b0;
+    #(10.0);
+    spi.clock_deselected();
+    #(low_ns - 10.0 - spi.half_period_ns);
+    rst_n = 1'b1;
+    spi.earliest_start = $realtime + CS_AFTER_RESET_NS;
+  endtask
+
   int decoder_lanes = 0;
 
   task automatic read_id();
@@ -551,10 +564,7 @@ module crowberry_rx_tb;
   // Common start: adc bus running, chip reset at its minimum, ID read
   task automatic power_up();
     adc.running = 1'b1;
-    rst_n = 1'b0;
-    #(RESET_LOW_MIN_NS + 20.0);
-    rst_n = 1'b1;
-    spi.earliest_start = $realtime + CS_AFTER_RESET_NS;
+    power_on_reset(RESET_LOW_MIN_NS + 20.0);
     read_id();
     write_register(ADDR_IRQ_STATUS, IRQ_ALL);
   endtask
@@ -843,10 +853,7 @@ module crowberry_rx_tb;
 
     // From the random start state: shortest legal chip reset
     #(37.0);
-    rst_n = 1'b0;
-    #(RESET_LOW_MIN_NS);
-    rst_n = 1'b1;
-    spi.earliest_start = $realtime + CS_AFTER_RESET_NS;
+    power_on_reset(RESET_LOW_MIN_NS);
     expect_true(!irq, "reset_timing: irq high after reset");
     expect_register_defaults("after the first reset");
     read_id();
@@ -925,6 +932,28 @@ module crowberry_rx_tb;
     write_register(ADDR_CONTROL, CONTROL_ALL_RESETS | 32'hF);
     chip_reset(RESET_LOW_MIN_NS);
     expect_register_defaults("after a chip reset over soft resets");
+
+    // Scan shift mode and back. The resets follow the pin there, the clock
+    // gates are open and every domain runs on clk; a chip reset after leaving
+    // it must give the reset state again. The ADC bus is stopped first, as a
+    // tester would, because on clk its frames come four times too fast for
+    // the demodulators' schedule.
+    write_register(ADDR_CONTROL, 32'h0000_000F);
+    wait (!spi.busy);
+    adc.running = 1'b0;
+    wait_clk_cycles(40);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    wait_clk_cycles(100);
+    rst_n = 1'b0;
+    wait_clk_cycles(20);
+    rst_n = 1'b1;
+    wait_clk_cycles(100);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    adc.running = 1'b1;
+    chip_reset(RESET_LOW_MIN_NS);
+    expect_register_defaults("after scan shift mode");
   endtask
 
   // ------------------------------------------------------------------
@@ -1097,9 +1126,13 @@ module crowberry_rx_tb;
     write_register(ADDR_IRQ_STATUS, IRQ_ALL);
 
     // Round 1 at adc_clk 100 ppm fast fills all four slots, which are kept.
-    // BIST is tried inside it.
+    // Each transmitter's symbol clock is off the sample clock by up to
+    // 200 ppm, so the symbol timing must follow a drift of about 7 samples
+    // over the block. BIST is tried twice inside it, and both tries must
+    // leave the traffic alone.
     adc.period_ns = 4.0 * period_ns * (1.0 - 100.0e-6);
     adc.random_launch = 1'b1;
+    adc.symbol_rate_ppm = '{200.0, -200.0, 120.0, -120.0};
     write_register(ADDR_IRQ_MASK, 32'h1 << IRQ_PAYLOAD_READY);
     write_register(ADDR_CONTROL, 32'h0000_000F);
     check_words = 16;
@@ -1108,10 +1141,14 @@ module crowberry_rx_tb;
     for (int ch = 0; ch < 4; ch++)
       send_block(ch, ch + 4, 4, 1'b1);
     wait_clk_cycles(500000);
-    write_register(ADDR_BIST_CONTROL, 32'h1 << BIST_START);
-    read_register(ADDR_BIST_STATUS, value);
-    expect_equal("errors: BIST started in traffic", value & 32'h0000_0007, 32'h1 << BIST_REFUSED);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      write_register(ADDR_BIST_CONTROL, 32'h1 << BIST_START);
+      read_register(ADDR_BIST_STATUS, value);
+      expect_equal($sformatf("errors: BIST start %0d in traffic", attempt), value & 32'h0000_0007,
+                   32'h1 << BIST_REFUSED);
+    end
     wait_block_ends(4'hF);
+    adc.symbol_rate_ppm = '{0.0, 0.0, 0.0, 0.0};
     collect_payloads(4, 2000.0, 1'b0, 1'b0, got);
     expect_true(got == 4, $sformatf("errors round 1: %0d of 4 payloads", got));
     expect_all_delivered("errors round 1");
@@ -1200,6 +1237,115 @@ module crowberry_rx_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // test=matched: the four channels get one and the same signal at soft
+  // shift 0, so they must give the same payload and the same loop state. The
+  // block is random bits, clean up to its sync word and then weak and noisy,
+  // so that soft values near zero, phase steps beyond 45 degrees and a
+  // wandering symbol timing all reach the payload.
+  localparam real MATCHED_LEVEL = 40.0;
+  localparam real MATCHED_SIGMA = 30.0;
+
+  task automatic test_matched();
+    logic [31:0] value;
+    logic [31:0] payload [4][PAYLOAD_WORDS];
+    logic [31:0] channel_status [4];
+    logic [31:0] kept [24];
+    int slot_of [4];
+    int weight;
+    int first_symbol;
+    realtime deadline;
+
+    power_up();
+    adc.mirror = 1'b1;
+    set_channels(450.0, 8.0, 12.0e3, 0.0, 0.0, 0.0);
+    for (int ch = 0; ch < 4; ch++)
+      set_full_scale(ch);
+    write_register(ADDR_CONTROL, 32'h0000_000F);
+
+    first_symbol = adc.symbols_queued[0];
+    adc.send_silence(0, 4);
+    adc.send_noise_block(0, sync_words[0], 8);
+    wait (adc.symbols_sent[0] >= first_symbol + 4 + PREAMBLE_SYMBOLS + SYNC_SYMBOLS + 6);
+    adc.amplitude[0] = MATCHED_LEVEL;
+    adc.noise_sigma[0] = MATCHED_SIGMA;
+    wait (adc.mark_count[0] >= 1);
+    adc.amplitude[0] = 450.0;
+    adc.noise_sigma[0] = 8.0;
+
+    // Four payloads, one a channel
+    deadline = $realtime + 1000.0e3;
+    read_register(ADDR_SLOT_STATUS, value);
+    while (value[3:0] != 4'hF && $realtime < deadline) begin
+      #(20000.0);
+      read_register(ADDR_SLOT_STATUS, value);
+    end
+    expect_equal("matched: slots ready", value & 32'h0000_00FF, 32'h0000_000F);
+    slot_of = '{-1, -1, -1, -1};
+    for (int s = 0; s < 4; s++) begin
+      if (value[s])
+        slot_of[int'(value[8 + 2 * s +: 2])] = s;
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_true(slot_of[ch] >= 0, $sformatf("matched: no payload of channel %0d", ch));
+      if (slot_of[ch] < 0)
+        continue;
+      spi.read_burst(slot_address(slot_of[ch]), PAYLOAD_WORDS);
+      for (int w = 0; w < PAYLOAD_WORDS; w++)
+        payload[ch][w] = spi.words[w];
+      payloads_taken++;
+      read_register(channel_status_address(ch), channel_status[ch]);
+    end
+
+    // Channel 0 against the others
+    weight = 0;
+    for (int w = 0; w < PAYLOAD_WORDS; w++)
+      weight += $countones(payload[0][w]);
+    $display("matched: payload weight %0d of %0d bits, CH_STATUS[0] 0x%08h", weight, PAYLOAD_BITS, channel_status[0]);
+    expect_true(weight > 0 && weight < PAYLOAD_BITS, "matched: channel 0's payload is constant");
+    for (int ch = 1; ch < 4; ch++) begin
+      int wrong;
+      if (slot_of[ch] < 0 || slot_of[0] < 0)
+        continue;
+      wrong = 0;
+      for (int w = 0; w < PAYLOAD_WORDS; w++)
+        wrong += $countones(payload[ch][w] ^ payload[0][w]);
+      expect_true(wrong == 0, $sformatf("matched: channel %0d's payload differs from channel 0's in %0d bits", ch, wrong));
+      expect_equal($sformatf("matched: CH_STATUS[%0d] against channel 0", ch), channel_status[ch] & 32'hFFFF_FF07,
+                   channel_status[0] & 32'hFFFF_FF07);
+    end
+
+    // Test mode with rst_n high holds no unit in reset, so the decoder's busy
+    // count, the channels' block counts and the ready slots come through it.
+    // The ADC bus is stopped first because on clk its frames come too fast.
+    spi.read_burst(ADDR_STATUS, 8);
+    for (int i = 0; i < 8; i++)
+      kept[i] = spi.words[i];
+    spi.read_burst(channel_sync_word_address(0), 16);
+    for (int i = 0; i < 16; i++)
+      kept[8 + i] = spi.words[i];
+    expect_true(kept[7] != 0, "matched: DEC_BUSY_CYCLES is 0 after four decodes");
+    wait (!spi.busy);
+    adc.running = 1'b0;
+    wait_clk_cycles(40);
+    test_mode = 1'b1;
+    wait_clk_cycles(200);
+    test_mode = 1'b0;
+    wait_clk_cycles(40);
+    adc.running = 1'b1;
+    spi.read_burst(ADDR_STATUS, 8);
+    expect_equal("matched: STATUS after test mode", spi.words[0] & 32'h0000_3F00, kept[0] & 32'h0000_3F00);
+    expect_equal("matched: SLOT_STATUS after test mode", spi.words[3], kept[3]);
+    expect_equal("matched: DEC_BUSY_CYCLES after test mode", spi.words[7], kept[7]);
+    spi.read_burst(channel_sync_word_address(0), 16);
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_equal($sformatf("matched: CH_SYNC_WORD[%0d] after test mode", ch), spi.words[4 * ch], kept[8 + 4 * ch]);
+      expect_equal($sformatf("matched: CH_CONFIG[%0d] after test mode", ch), spi.words[4 * ch + 1], kept[9 + 4 * ch]);
+      expect_equal($sformatf("matched: CH_STATUS[%0d] blocks after test mode", ch), spi.words[4 * ch + 2] & 32'h0000_FF00,
+                   kept[10 + 4 * ch] & 32'h0000_FF00);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Watchdog, selection and verdict
   // Simulated time allowed per run: about one block period and its
   // decoding, three for test=errors
@@ -1229,6 +1375,7 @@ module crowberry_rx_tb;
       "reset_timing": test_reset_timing();
       "resets": test_resets();
       "errors": test_errors();
+      "matched": test_matched();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     expect_true(irq_watch.quiet_violations == 0, "irq rose while it had to stay low");

@@ -10,7 +10,7 @@ build=${BENCH_BUILD:-$root/build/bench}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
-all_tests=(workload virus idle mbist resets reset_timing errors)
+all_tests=(workload virus idle mbist resets reset_timing errors matched)
 tests=("$@")
 [ ${#tests[@]} -eq 0 ] && tests=("${all_tests[@]}")
 
@@ -52,6 +52,7 @@ declare -A plusargs=(
   [resets]="+test=resets"
   [reset_timing]="+test=reset_timing +verilator+rand+reset+2"
   [errors]="+test=errors"
+  [matched]="+test=matched"
 )
 
 failed=0

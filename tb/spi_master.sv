@@ -101,6 +101,17 @@ module spi_master
     busy = 1'b0;
   endtask
 
+  // One SCK period with spi_cs_n high, as the host gives another device on
+  // the bus
+  task automatic clock_deselected();
+    wait (!busy);
+    busy = 1'b1;
+    spi_sck = 1'b1;
+    #(half_period_ns);
+    spi_sck = 1'b0;
+    busy = 1'b0;
+  endtask
+
   task automatic write_word(input logic [15:0] address, input logic [31:0] data);
     words[0] = data;
     transaction(SPI_WRITE, address, 1);
