@@ -40,7 +40,7 @@ units:
 
 # Sign-off's own checks on the sources: lock, design.json, the bench and the mutants
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Sign-off's constraint and tap checks on the placed layout
 early: $(LAYOUT_DIR)/place.odb

@@ -126,6 +126,12 @@ gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 model = ["scripts/bondpad_70x70.v"]
 lib = { slow = "signoff/views/bondpad_70x70_slow.lib", typical = "signoff/views/bondpad_70x70_typ.lib", fast = "signoff/views/bondpad_70x70_fast.lib" }
 
+# Coverage
+[[coverage.exclude]]
+module = "decoder_output"
+text = ["default: state <= IDLE;"]
+reason = "state is only ever written with IDLE, WAIT_SLOT and RUN and resets to IDLE, so its fourth code never occurs and no input reaches the default arm"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
