@@ -108,6 +108,15 @@ $(LAYOUT_DIR)/congestion.log: $(LAYOUT_DIR)/place.odb flow/congestion.tcl
 $(BUILD)/crowberry_rx_placed.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
+# The routed chip, from the final DEF
+$(BUILD)/crowberry_rx_final.png: $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init flow/picture.tcl \
+	    > $(FINAL_DIR)/picture.log 2>&1
+
+doc/images/final.png: $(BUILD)/crowberry_rx_final.png
+	@mkdir -p $(dir $@)
+	convert $< -resize 800x800 -strip -colors 64 $@
+
 # The committed copy, scaled down for the README
 doc/images/placed.png: $(BUILD)/crowberry_rx_placed.png
 	@mkdir -p $(dir $@)
