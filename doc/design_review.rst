@@ -188,7 +188,7 @@ Found since
        virus window stays for IR drop.
      - the idle-ratio script on the workload run over a whole block period
        and on ``+test=idle``
-     - the script runs: 15.5% on the routed chip, open
+     - passes: 10.3% on the routed chip with extracted parasitics
    * - R12
      - In capture (``test_mode`` 1, ``scan_en`` 0) every domain runs on
        ``clk``, so a path such as ``held_wdata`` into the register file
@@ -201,7 +201,7 @@ Found since
        none of the crossing exceptions, so capture paths between domains are
        timed for setup and hold at 25 MHz.
      - sign-off timing in the shift mode
-     - passes: shift-mode sign-off timing of the routed chip, hold +0.084 ns at the fast corner
+     - passes: shift-mode sign-off timing of the routed chip, hold +0.066 ns at the fast corner
    * - R13
      - Found by the decoder's unit bench. An entry of the block queue that
        was set again kept its own row of the age matrix from its previous
