@@ -38,7 +38,7 @@ units:
 	bash tests/host/run.sh
 	bash tests/mbist/run.sh
 
-# Sign-off's own checks on the sources: lock, design.json, the bench and the mutants
+# Sign-off's own checks on the sources: lock, design.json, the bench, the mutants and coverage
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 

@@ -79,7 +79,8 @@ Review of the plan
        injected fail, traffic resumes), and the same run on the final
        netlist. The collar's guard cycles are also checked in the
        memory BIST unit test.
-     - passes on the RTL, netlist run planned
+     - passes on the RTL, and on the synthesized and final netlists in
+       sign-off's gate-level simulation
    * - R5
      - The loader is at word 120 of channel 1 when channel 1 is reset. Its
        full flag clears, the load never completes and the decoder hangs. Or

@@ -10,3 +10,6 @@ date,stage,record,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-25,route (previous decoder queue),2026-12-25-first-route.rst,0.007,0,0.135,701,0,1539295
 2026-12-25,route,2026-12-25-first-route.rst,0.161,0,0.145,669,0,1535217
 2026-12-25,route and sign-off (9001dfd),2026-12-25-first-signoff.rst,-3.187 (scan_out; registers +1.602),-9.478,0.084,0,0,1535217
+2026-12-25,route and sign-off (reset bypass mux and 16 mA scan_out; 92fbddf),2026-12-25-second-signoff.rst,0.890,0,0.115,,0,1532400
+2026-12-25,route and sign-off (clock tree on true leaves; dab47a4),2026-12-25-second-signoff.rst,0.997,0,0.137,,0,
+2026-12-25,route ECO and sign-off (clock gating; 842b2f8),2026-12-25-second-signoff.rst,0.921,0,0.066,,0,
