@@ -160,11 +160,14 @@ power          pass      69.8 mW over the virus window
 ir             pass      VDD 4.21 mV, VSS 3.87 mV
 lvs            pass      27 of 27
 gatesim        pass      64 runs, both netlists, four starts each
+macros         pass      55 of 55
 electrical     open      spi_miso pad 10.25 pF (listed)
 routing        open      top layer, the bond pads' TopMetal2 (listed)
 drc            running   0 markers in density, wells, front and two
-                         extra-rule parts; back end and four extra-rule
-                         parts still running after two hours
+                         extra-rule parts; the back end's 979 markers are
+                         all Pad.fR at the bond pads' edges against the I/O
+                         cells, which sign-off notes and does not count;
+                         four extra-rule parts still running
 mutants        running   started after two and a half hours
 =============  ========  ====================================================
 
