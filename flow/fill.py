@@ -165,6 +165,10 @@ def fill_strip(task):
         # Two pieces of one cell can come closer than the fill space where a narrow neck was cut
         # away: both are dropped.
         found -= found.interacting(found.space_check(um(spec["space"])).polygons())
+        # The opening above leaves unions of squares of the minimum width, and two such squares
+        # that overlap only at their corners form a diagonal neck narrower than the rule, which
+        # the deck measures across the corner (Euclidean). A piece with such a neck is dropped.
+        found -= found.interacting(found.width_check(um(spec["width"])).polygons())
         pieces += found
     return name, [polygon.to_s() for polygon in pieces.each()]
 
