@@ -125,7 +125,7 @@ Review of the plan
      - high
      - The die is the core plus 700 um, about 2.65 mm.
      - the floorplan check in CI, and DRC of the first full pass
-     - floorplan check passes on the placed chip, DRC not yet run
+     - floorplan check passes on the placed chip; whole-run DRC of commit e728c78 (2,972 um die) has 0 counted markers in the main and extra rules
    * - R9
      - The lane's R' store alone is 3,072 flops, 0.2 mm\ :sup:`2` as scan
        flops. About 8,200 flops and 24,000 other cells make 0.78 mm\ :sup:`2`

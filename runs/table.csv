@@ -13,3 +13,4 @@ date,stage,record,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-25,route and sign-off (reset bypass mux and 16 mA scan_out; 92fbddf),2026-12-25-second-signoff.rst,0.890,0,0.115,,0,1532400
 2026-12-25,route and sign-off (clock tree on true leaves; dab47a4),2026-12-25-second-signoff.rst,0.997,0,0.137,,0,
 2026-12-25,route ECO and sign-off (clock gating; 842b2f8),2026-12-25-second-signoff.rst,0.921,0,0.066,,0,
+2026-12-25,whole sign-off (fill width; e728c78),2026-12-25-whole-signoff.rst,0.921,0,0.066,,0,
