@@ -188,6 +188,8 @@ Not run or open
 
 * DRC and mutants of the whole run had not ended when this record was
   written, so ``runs/signoff.csv`` for the record check is not written yet.
+  The whole run of the next commit, with the fill fixed, ran to its end:
+  ``2026-12-25-whole-signoff.rst``.
   The mutants figure in the README comes from ``signoff run --only mutants``
   on the same RTL and bench: 27 of 30 and 16 of 20.
 * The strict antenna deck has not run on the final GDS.
