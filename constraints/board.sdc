@@ -1,8 +1,9 @@
 # Board drivers, loads and on-chip variation, shared by every mode
 
 # Board
+# Package pin, trace and one receiver on every port
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+set_load 8.0 [all_outputs]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

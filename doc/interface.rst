@@ -41,7 +41,7 @@ Port timing
 -----------
 
 All budgets are taken at the pins, with ``sg13g2_buf_4`` as the board driver
-and 10 pF as the board load on every port.
+and 8 pF (package pin, trace and one receiver) as the board load on every port.
 
 ======================== ================================== ==========================================
 Port                     Budget                             Reference

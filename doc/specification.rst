@@ -678,9 +678,10 @@ That makes 29 signal pads, 12 core supply pads and 23 I/O supply pads. The
 signal pads of one bus stay together, and the order within a side is set by
 the floorplan script. Inputs use ``sg13g2_IOPadIn``. ``irq`` and ``scan_out``
 use ``sg13g2_IOPadOut16mA`` and ``spi_miso`` ``sg13g2_IOPadTriOut16mA``,
-because the 4 mA pad alone takes about 8.6 ns into the 10 pF board load at the
-slow corner, which leaves nothing of the 8.68 ns output bound for the flop and
-the wire to the pad. The 16 mA pad takes about 4.2 ns into the same load. The
+because the 4 mA pad alone takes about 8.6 ns into 10 pF at the slow corner
+(the 8 pF board load, the bond pad's metal and margin), which leaves nothing of
+the 8.68 ns output bound for the flop and the wire to the pad. The 16 mA pad
+takes about 4.2 ns into the same load. The
 last flop of a scan chain can sit anywhere in the core, so ``scan_out`` needs
 that margin as much as ``irq`` does.
 Each pad kind sits behind its own wrapper module (``pad_input``,

@@ -163,7 +163,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # domains launch late and capture early.
 # Falling-edge flops open their chain and need no lockup latch there, because both of their paths
 # are half a shift cycle long. They add no shift cycle. At the end of a chain the half cycle would
-# have to carry the 10 pF scan_out pad as well, which misses the tester's 10 ns output delay.
+# have to carry the 8 pF scan_out pad as well, which misses the tester's 10 ns output delay.
 set band 30.0
 proc serpentine {members} {
     global band

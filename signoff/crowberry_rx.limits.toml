@@ -84,12 +84,14 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 against = "pin"
 
-# Board
+# Board: package pin, trace and one receiver, 8 pF on every port. The kit's
+# tri-state pads are characterized up to 10 pF at the pad pin, where the bond
+# pad's own metal adds to the board load.
 [[timing.port]]
 name = "*"
 modes = ["func", "shift", "bist"]
 driver = "sg13g2_buf_4"
-load_ff = 10000
+load_ff = 8000
 
 # Power virus, over the four coincident decodes
 [power]
@@ -97,8 +99,10 @@ workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
+# Signal routing on Metal1 to Metal5 is measured by the project's own check:
+# the routing check's top layer counts ports, and the chip's ports are bond
+# pads on TopMetal2.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -109,3 +113,10 @@ density = true
 figure = "decode_latency_lane_cycles"
 value = "bench_decode_latency_cycles * bench_decoder_lanes"
 max = 80000
+
+# Die outline at RTL freeze: 2.60 mm2 of cells and macros (the routed chip of
+# commit e728c78) at 52% core utilization is a 2,237 um core; with the 350 um
+# pad ring margin on each side, a die of at most 2,937.7 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 8630000
