@@ -40,9 +40,10 @@ set signal_layers Metal2-Metal5
 
 # Sizing of the floorplan
 # Core utilization target at RTL freeze, and the growth of cell area from the synthesized netlist
-# through scan, clock tree and repair until the first placed area replaces it.
+# (flops counted as scan flops) through clock tree and repair: 1.539 mm2 of routed cells over
+# 1.378 mm2 synthesized in the routed chip of e728c78.
 set core_utilization 0.52
-set cell_growth 1.175
+set cell_growth 1.117
 # Pad cell 180 um, bond pad 70 um, seal-ring offset 70 um and 30 um of core ring and routing a side
 set pad_ring_depth 350.0
 set bond_pad_size 70.0

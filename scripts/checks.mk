@@ -113,6 +113,7 @@ BAD_DIR = $(CHECKS_DIR)/bad_inputs
 own-checks-bad-inputs:
 	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
 	! $(PYTHON) scripts/utilization.py --def $(CHECK_DEF) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --target 40
+	! $(PYTHON) scripts/utilization.py --def $(CHECK_DEF) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --target 54
 	! $(PYTHON) scripts/utilization.py --def $(BAD_DIR)/missing.def --lef $(firstword $(CHECK_LEFS))
 	! $(PYTHON) scripts/tm2_spacing.py --def tests/cases/tm2_close.def
 	! $(PYTHON) scripts/idle_ratio.py --idle $(ACTIVITY_DIR)/workload_power.log --load $(ACTIVITY_DIR)/idle_power.log

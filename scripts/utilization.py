@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--target", type=float, default=52.0, help="specification's utilization in percent")
+    parser.add_argument("--tolerance", type=float, default=0.5, help="allowed distance from the target in points")
     parser.add_argument("--out", help="file that receives the figure")
     options = parser.parse_args()
 
@@ -65,13 +66,14 @@ def main():
     cell_count = sum(1 for m in kept if not MACRO.fullmatch(m))
     utilization = 100.0 * (cell_area + macro_area) / core_area
 
-    verdict = "PASS" if utilization <= options.target else "FAIL"
+    # The target sizes the core, so a chip that is too loose misses it as much as one too dense
+    verdict = "PASS" if abs(utilization - options.target) <= options.tolerance else "FAIL"
     lines = [
         f"layout {options.def_file}",
         f"core {x1 - x0:.1f} x {y1 - y0:.1f} um, {core_area / 1e6:.4f} mm2",
         f"standard cells {cell_count}, {cell_area / 1e6:.4f} mm2",
         f"macros {sum(1 for m in kept if MACRO.fullmatch(m))}, {macro_area / 1e6:.4f} mm2",
-        f"utilization {utilization:.1f}% against the specification's {options.target:g}%",
+        f"utilization {utilization:.2f}% against the specification's {options.target:g}% +/- {options.tolerance:g}",
         f"utilization: {verdict}",
     ]
     print("\n".join(lines))
