@@ -156,7 +156,7 @@ role = "fast"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # Output pads
-# The board's 10 pF lies above each output pad's Liberty max_capacitance (0.66 pF for the 4 mA
+# The board's 8 pF lies above each output pad's Liberty max_capacitance (0.66 pF for the 4 mA
 # pad, 2.1 and 2.2 pF for the 16 mA ones) but inside its delay tables, which reach 10 pF (4 mA and
 # tri-state 16 mA) and 15 pF (16 mA). No core cell drives these pins, so the limit cannot be met.
 [[timing.macro_pin]]
@@ -168,7 +168,7 @@ name = [
     "u_pad_scan_out_2.u_cell/pad",
     "u_pad_scan_out_3.u_cell/pad",
 ]
-reason = "pad outside pins drive the 10 pF board load, within the pads' delay tables"
+reason = "pad outside pins drive the 8 pF board load, within the pads' delay tables"
 
 
 # Crossings
