@@ -33,25 +33,32 @@ between clock domains.
              (spi_sck)     (clk)         (512x32,         (C0/C1, A0/A1, B0/B1,
                                           four slots)      lanes, output pass)
 
-=================================== ============================================= ======================== ===================
-Unit                                Job                                           Clock                    Cells (estimate)
-=================================== ============================================= ======================== ===================
-``adc_capture``                     capture, frame alignment, frame error, hand   ``adc_clk``, ``clk``     400
+=================================== ============================================= ======================== =================== ===================
+Unit                                Job                                           Clock                    Cells (estimate)    Cells at freeze
+=================================== ============================================= ======================== =================== ===================
+``adc_capture``                     capture, frame alignment, frame error, hand   ``adc_clk``, ``clk``     400                 854
                                     over of one 80-bit frame to ``clk``
-``channel_demod`` (four)            energy detector, derotation, discriminator,   ``clk``, gated           3,500 each
+``channel_demod`` (four)            energy detector, derotation, discriminator,   ``clk``, gated           3,500 each          5,668 to 5,738 each
                                     matched filter, timing, sync search, soft
                                     bits
-``channel_buffer`` (four)           512x64 macro, two 256-word halves             ``clk``, gated           macro
-``decoder``                         loader, SISO lane(s), bank steering,          ``clk``, gated           13,500 at one lane
+``channel_buffer`` (four)           512x64 macro, two 256-word halves             ``clk``, gated           macro               300 to 312 each
+``decoder``                         loader, SISO lane(s), bank steering,          ``clk``, gated           13,500 at one lane  39,580 at one lane
                                     scheduler, output pass
-decoder banks (six)                 C0/C1 256x32, A0/A1 and B0/B1 256x48          ``clk``, gated           macros
-``frame_buffer``                    512x32 macro, four 128-word payload slots     ``clk``, gated           macro
-``spi_port``, ``registers``,        SPI mode 0 slave, register page, slot         ``spi_sck``, ``clk``     2,000
+decoder banks (six)                 C0/C1 256x32, A0/A1 and B0/B1 256x48          ``clk``, gated           macros              macros
+``frame_buffer``                    512x32 macro, four 128-word payload slots     ``clk``, gated           macro               246
+``spi_port``, ``registers``,        SPI mode 0 slave, register page, slot         ``spi_sck``, ``clk``     2,000               2,374
 ``interrupt``                       manager, level interrupt
-``mbist_controller`` and collars    March test of the 11 macros                   ``clk``, gated           2,300
-=================================== ============================================= ======================== ===================
+``mbist_controller`` and collars    March test of the 11 macros                   ``clk``, gated           2,300               119
+=================================== ============================================= ======================== =================== ===================
 
-The unit estimates add up to about 32,000 cells at one decoder lane.
+The unit estimates add up to about 32,000 cells at one decoder lane, which is
+the requirements' estimate. Synthesized at RTL freeze, the chip has 67,336
+cells at one lane, 13,766 of them flops (the cells at freeze above, with the
+collars counted with their buffers). The decoder is 2.9 times its estimate
+because each lane holds eight SISO units side by side, one for each codeword
+in flight, where the estimate counted one shared datapath, and because the
+store's magnitude lookups (64:1 multiplexers, 5 bits wide, two for each
+codeword) were not in the estimate. The demodulators are 1.6 times theirs.
 
 A frame takes 4,160 symbols on air (9.24 ms, 1,064,960 ``clk`` cycles). While
 it arrives, the channel's demodulator writes its 4,096 soft bits into one half
@@ -695,7 +702,8 @@ Floorplan and power grid
 Sizes
 -----
 
-The core is sized for 52% utilization at RTL freeze:
+The core is sized for 52% utilization at RTL freeze, from the measured areas
+of the routed chip at freeze:
 
 =============================================== ===================
 Item                                            Area
@@ -704,19 +712,21 @@ Item                                            Area
 frame buffer, 416.64 x 191.34 um                0.080 mm\ :sup:`2`
 4 extrinsic banks, 596.48 x 118.78 um           0.283 mm\ :sup:`2`
 2 channel-value banks, 416.64 x 118.78 um       0.099 mm\ :sup:`2`
-macros                                          1.06 mm\ :sup:`2`
-8,200 flops at 64 um\ :sup:`2` (scan flops)     0.52 mm\ :sup:`2`
-24,000 other cells                              0.26 mm\ :sup:`2`
-clock tree and repair, 15 to 20%                0.14 mm\ :sup:`2`
-standard cells                                  0.92 mm\ :sup:`2`
-core = (1.06 + 0.92) / 0.52                     3.81 mm\ :sup:`2`
+macros                                          1.063 mm\ :sup:`2`
+67,336 synthesized cells, flops as scan flops   1.378 mm\ :sup:`2`
+clock tree, repair and taps, 11.7%              0.161 mm\ :sup:`2`
+standard cells                                  1.539 mm\ :sup:`2`
+core = (1.063 + 1.539) / 0.52                   5.003 mm\ :sup:`2`
 =============================================== ===================
 
-The core is square, 1.95 mm a side. Each side of the die adds 350 um: the pad
-cell (180 um), the bond pad (70 um), the seal-ring offset (70 um) and about
-30 um of core ring and routing. The die is then 1.95 + 0.70 = 2.65 mm square.
-Between the corner cells each side has 2,010 um for 16 pads of 80 um. Both
-sizes are recomputed from the first placed cell area.
+The cell growth from synthesis to the routed chip (1.117) is the one measured
+on the first full-size routed chip. The floorplan script takes the side of
+the square core from this area and rounds it down to whole rows, which gives
+591 rows and a core of 2,234.4 x 2,234.0 um. Each side of the die adds 350 um:
+the pad cell (180 um), the bond pad (70 um), the seal-ring offset (70 um) and
+about 30 um of core ring and routing. The die is then 2,934 um square
+(8.61 mm\ :sup:`2`). Between the corner cells each side has 2,294 um for 16
+pads of 80 um.
 
 Placement
 ---------
