@@ -2,6 +2,13 @@ include = "signoff/crowberry_rx.limits.toml"
 design = "design.json"
 patience = 3
 
+# DRC decks
+# Routine whole runs leave out the kit's extra rules, as a release of this size does: their flat,
+# single-thread part takes about four hours on this chip. They passed with 0 counted markers on the
+# routed chip of e728c78 and run once more, by hand with this key set to true, on a candidate.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/synth/crowberry_rx.v"
 def = "build/final/crowberry_rx.def"
