@@ -139,6 +139,130 @@ foreach mode {func shift} {
 }
 set_mode func
 estimate_parasitics -placement
+
+# Long clock nets
+# The tree builder holds slew at the registers only, so its upper levels can leave one buffer on
+# several hundred microns of wire. A clock net with an input over the limit at the slow corner gets a
+# buffer halfway to each group of loads beyond the reach, or, with none so far out, a stronger
+# driver. A driver that is already the strongest splits at half the distance to its farthest
+# load instead. A net waits for its driver's own input to come within the limit for two
+# rounds, so the upper levels are mended first and the lower ones are judged on their new edges.
+set clock_slew_limit 0.15
+set clock_reach [expr {300 * $dbu}]
+set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+
+proc pin_slew {term} {
+    set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    if {$pin eq ""} {
+        return 0.0
+    }
+    return [get_property $pin slew_max]
+}
+
+set split_buffers 0
+set resized_drivers 0
+set rounds 0
+for {set round 1} {$round <= 6} {incr round} {
+    set changes 0
+    set round_worst 0.0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        set worst 0.0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+                continue
+            }
+            lappend loads $term
+            set worst [expr {max($worst, [pin_slew $term])}]
+        }
+        if {$driver eq ""} continue
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+
+        # A pad's edge is the pad's own, and a buffer on its short net into the core only adds
+        # latency, which the SPI output timed at the pin pays in full.
+        if {[[$cell getMaster] isBlock] || [string match PAD* [[$cell getMaster] getType]]} continue
+        set round_worst [expr {max($round_worst, $worst)}]
+        if {$worst <= $clock_slew_limit} continue
+        set late 0
+        foreach term [$cell getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"
+                && [pin_slew $term] > $clock_slew_limit} {
+                set late 1
+            }
+        }
+        if {$late && $round <= 2} continue
+
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set placed {}
+        set farthest 0
+        foreach term $loads {
+            lassign [$term getAvgXY] found x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            lappend placed [list $term $x $y $distance]
+            set farthest [expr {max($farthest, $distance)}]
+        }
+        if {$farthest <= $clock_reach && [dict exists $stronger $master]} {
+            replace_cell [$cell getName] [dict get $stronger $master]
+            incr resized_drivers
+            incr changes
+            continue
+        }
+        set reach [expr {$farthest > $clock_reach ? $clock_reach : $farthest / 2}]
+        set far {}
+        foreach entry $placed {
+            if {[lindex $entry 3] > $reach} {
+                lappend far $entry
+            }
+        }
+
+        # Far loads in groups around the farthest one left
+        set far [lsort -real -decreasing -index 3 $far]
+        while {[llength $far]} {
+            lassign [lindex $far 0] term far_x far_y
+            set group {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry term x y
+                if {abs($x - $far_x) + abs($y - $far_y) <= $reach && [llength $group] < 8} {
+                    lappend group $entry
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set far $rest
+            set sum_x 0.0
+            set sum_y 0.0
+            set pins {}
+            foreach entry $group {
+                lassign $entry term x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+            }
+            set middle_x [expr {($driver_x + $sum_x / [llength $group]) / 2.0 / $dbu}]
+            set middle_y [expr {($driver_y + $sum_y / [llength $group]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $middle_x $middle_y] \
+                -buffer_name clock_split -net_name clock_split
+            incr split_buffers
+            incr changes
+        }
+    }
+    if {!$changes} break
+    incr rounds
+    foreach net [$block getNets] {
+        if {[string match clock_split* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts [format "Clock tree: %d buffers on long clock nets, %d drivers made stronger, in %d rounds; worst clock-net input %.3f ns" \
+    $split_buffers $resized_drivers $rounds $round_worst]
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 report_scenes
