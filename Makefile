@@ -7,6 +7,7 @@
 # make route            scan stitching, clock trees, routing
 # make eco              the scripted change on the routed chip (clock-pin slew)
 # make final gds views  final database, full-die GDS and the hand-off views
+# make release-views    the small hand-off views and their checksums into views/
 # make signoff          the whole sign-off run and the project's own checks
 # make ci               what CI runs on every landing
 

@@ -178,32 +178,63 @@ $(FINAL_GDS): $(FINAL_DIR)/$(TOP)_unfilled.gds flow/fill.py
 # Hand-off views
 # Liberty and SPEF for each corner, each in a session of its own, from the functional constraints
 # without the board's driving cell, which would otherwise be counted into every arc of the model.
+# The mode SDCs are the constraints with every sourced file written in place, so that they stand alone.
 VIEW_CORNERS = slow typ fast
-VIEW_SDCS = $(foreach mode,$(MODES),$(VIEWS_DIR)/$(mode).sdc) $(VIEWS_DIR)/board.sdc
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_SPEFS = $(VIEW_LIBS:.lib=.spef)
+VIEW_SDCS = $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+MODEL_SDC_DIR = $(BUILD)/view_model
 
-views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEW_SDCS) \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).lef
+# LEF, Liberty and SDC are committed in views/ (make release-views). The GDS, netlist and SPEF are
+# too large for the repository and go into the release by their SHA-256 sums alone.
+SMALL_VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS)
+LARGE_VIEWS = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS)
+VIEW_SUMS = $(VIEWS_DIR)/$(TOP).sha256
 
-# The abstract is written in the typical corner's session.
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_typ.lib
+.PHONY: release-views
+
+views: $(SMALL_VIEWS) $(LARGE_VIEWS) $(VIEW_SUMS)
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
 $(VIEWS_DIR)/$(TOP).v: $(FINAL_DEF)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_DIR)/$(TOP).v $@
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	{ echo '// Netlist of the routed $(TOP), without fill cells, written by make views from the final layout'; \
+	  cat $(FINAL_DIR)/$(TOP).v; } > $@
 
-$(VIEWS_DIR)/model.sdc: constraints/func.sdc constraints/board.sdc
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc constraints/board.sdc constraints/func.sdc flow/view_sdc.tcl
 	@mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' constraints/board.sdc > $(VIEWS_DIR)/model_board.sdc
-	sed 's|^source constraints/board.sdc|source $(VIEWS_DIR)/model_board.sdc|' constraints/func.sdc > $@
+	tclsh flow/view_sdc.tcl $< > $@.new
+	@mv $@.new $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/model.sdc flow/views.tcl flow/scenes.tcl tools/layout_hooks.tcl
-	CORNER=$* VIEW_SDC=$(VIEWS_DIR)/model.sdc $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+$(MODEL_SDC_DIR)/model.sdc: constraints/func.sdc constraints/board.sdc
+	@mkdir -p $(MODEL_SDC_DIR)
+	grep -v '^set_driving_cell' constraints/board.sdc > $(MODEL_SDC_DIR)/model_board.sdc
+	sed 's|^source constraints/board.sdc|source $(MODEL_SDC_DIR)/model_board.sdc|' constraints/func.sdc > $@
+
+# One session writes a corner's SPEF and Liberty, and the typical one also the LEF abstract.
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(MODEL_SDC_DIR)/model.sdc flow/views.tcl flow/scenes.tcl tools/layout_hooks.tcl
+	@mkdir -p $(VIEWS_DIR)
+	CORNER=$* VIEW_SDC=$(MODEL_SDC_DIR)/model.sdc $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	    || { rm -f $@; tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	@grep -h '^worst slack' $(VIEWS_DIR)/views_$*.log
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_%.lib
+	@test -s $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_typ.lib
+	@test -s $@
+
+# Checksums of every hand-off view, for the release record
+$(VIEW_SUMS): $(SMALL_VIEWS) $(LARGE_VIEWS)
+	cd $(VIEWS_DIR) && sha256sum $(notdir $^) > $(notdir $@)
+	@cat $@
+
+# The small views and the checksums into views/, where sign-off holds them to the build
+release-views: views
+	@mkdir -p views
+	cp $(SMALL_VIEWS) $(VIEW_SUMS) views/
 
 FORCE:

@@ -37,9 +37,35 @@ close $handle
 file delete $nominal
 read_spef $views/${top}_$corner.spef
 
+# Views for the repository
+# Their first line, which names the writing tool's build, is replaced by one that says how they
+# were made, so that a view rebuilt from the same layout with another build of the tool is equal.
+proc restamp {path pattern header} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {[regsub "^\[^\n\]*generated-by:\[^\n\]*\n" $text "$header\n" text] != 1} {
+        error "no generated-by line at the top of $path"
+    }
+    foreach {from to} $pattern {
+        if {[regsub -all $from $text $to text] == 0} {
+            error "no match for $from in $path"
+        }
+    }
+    set handle [open $path w]
+    puts -nonewline $handle $text
+    close $handle
+}
+
+# The model takes every supply at the core's voltage. The pads' I/O supply is set to the pad
+# library's voltage at this corner.
+set io_volts [dict get {slow 3.00 typ 3.30 fast 3.60} $corner]
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+restamp $views/${top}_$corner.lib [list {voltage_map\("IOVDD", [0-9.]+\)} "voltage_map(\"IOVDD\", $io_volts)"] \
+    "/* $top timing model, $corner corner, functional mode; written by make views (flow/views.tcl) from the final layout */"
 if {$corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
+    restamp $views/$top.lef {} "# $top abstract, written by make views (flow/views.tcl) from the final layout"
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

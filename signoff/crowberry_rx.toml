@@ -216,3 +216,19 @@ reason = "loaded in clk at least 720 ns before the SPI shift register takes it a
 scheme = "other"
 from = ["u_core.u_core_reset_sync.sync_stage2"]
 reason = "the clk-domain chip reset also clears the SPI side's crossing state; it is released while spi_cs_n is high and SCK idle, which the interface requires for 200 ns after rst_n"
+
+# Hand-off views
+# make release-views copies them from the build into views/, and make views writes them again in
+# every whole run, so the committed files must stay those of the final layout.
+[[rebuilt]]
+committed = "views/crowberry_rx.lef"
+built = "build/views/crowberry_rx.lef"
+
+[[rebuilt]]
+committed = "views/crowberry_rx_*.lib"
+built = "build/views/crowberry_rx_*.lib"
+
+[[rebuilt]]
+committed = "views/crowberry_rx_*.sdc"
+built = "build/views/crowberry_rx_*.sdc"
+
