@@ -1,0 +1,318 @@
+===============================
+crowberry-rx integration guide
+===============================
+
+crowberry-rx is a four-channel GFSK telemetry receiver on one IHP SG13G2 die
+with its own 64-pad ring, seal ring and fill. It takes 10-bit I/Q samples of
+four channels from a quad ADC front end on the west side, decodes the blocks
+with a turbo product decoder, and serves a host over SPI on the east side.
+This guide gives what a board or package designer and a test engineer need
+from the chip. The registers and the SPI protocol are in the interface
+specification (``doc/interface.rst``), and the design itself in the
+specification (``doc/specification.rst``).
+
+Each figure names its source. Figures marked *final chip* are filled in from
+the run of the final layout when the release is made.
+
+
+Hand-off views
+==============
+
+``make views`` writes every view from the final layout into
+``build/views``, and ``make release-views`` copies the small ones with the
+list of checksums into ``views/``. Sign-off holds the committed copies to the
+build (``[[rebuilt]]`` in ``signoff/crowberry_rx.toml``).
+
+=============================== ================================================== ====================
+File                            Contents                                           In the repository
+=============================== ================================================== ====================
+``crowberry_rx.gds``            full die with seal ring and fill                   checksum only
+``crowberry_rx.lef``            abstract: die size, bond pad pins, blockages       ``views/``
+``crowberry_rx_slow.lib``       timing model, 1.08 V, 125 C, functional mode       ``views/``
+``crowberry_rx_typ.lib``        timing model, 1.20 V, 25 C                         ``views/``
+``crowberry_rx_fast.lib``       timing model, 1.32 V, -40 C                        ``views/``
+``crowberry_rx.v``              routed netlist without fill cells                  checksum only
+``crowberry_rx_*.spef``         parasitics at the slow, typical and fast corners   checksum only
+``crowberry_rx_func.sdc``,      constraints of the three modes, each standing      ``views/``
+``_shift.sdc``, ``_bist.sdc``   alone
+``crowberry_rx.sha256``         SHA-256 of every file above                        ``views/``
+=============================== ================================================== ====================
+
+The SPEF of the slow and fast corners is the one extraction of the final
+layout with its capacitance scaled by 1.12 and 0.88, because the kit's
+extraction rules have one nominal model. Resistance is nominal in all three.
+The Liberty models describe the functional mode. The test pins have no arcs
+in them, because the functional constraints hold ``test_mode``, ``scan_en``
+and ``scan_in`` at 0.
+
+
+Pad ring
+========
+
+The die has 16 pad sites a side with ``sg13g2_Corner`` cells at the corners
+and I/O fillers in the gaps. Seen from the die edge inward, each side holds
+the seal ring (0 to 70 um), the 70 x 70 um bond pads (70 to 140 um) and the
+pad cells (140 to 320 um). Bond pad positions are the pin shapes of
+``views/crowberry_rx.lef``. The order below is that of ``flow/floorplan.tcl``,
+west and east from bottom to top, north and south from left to right.
+
+===== ========================================================================================
+Side  Pads in order
+===== ========================================================================================
+west  IOVDD, VSS, adc_data[0] to [4], adc_clk, adc_frame, adc_data[5] to [9], VDD, IOVSS
+east  IOVDD, IOVSS, irq, spi_miso, spi_mosi, spi_cs_n, spi_sck, VSS, clk, VDD, rst_n, IOVDD,
+      IOVSS, IOVDD, IOVSS, IOVDD
+north IOVDD, IOVSS, VDD, VSS, scan_in[0] to [3], scan_en, test_mode, IOVDD, VDD, VSS, IOVSS,
+      IOVDD, IOVSS
+south IOVDD, IOVSS, VDD, VSS, IOVDD, IOVSS, scan_out[0] to [3], IOVDD, IOVSS, VDD, VSS, IOVDD,
+      IOVSS
+===== ========================================================================================
+
+Pins
+----
+
+Every port is specified for an 8 pF board load (package pin, trace and one
+receiver) and an ``sg13g2_buf_4`` as the board's driver
+(``constraints/board.sdc``, ``signoff/crowberry_rx.limits.toml``).
+
+================= === ===== ========================== ======== ======================================
+Port              Dir Side  Pad cell                   Drive    Use
+================= === ===== ========================== ======== ======================================
+``clk``           in  east  ``sg13g2_IOPadIn``                  core clock, 115.2 MHz
+``rst_n``         in  east  ``sg13g2_IOPadIn``                  chip reset, active low, asynchronous
+``spi_sck``       in  east  ``sg13g2_IOPadIn``                  SPI clock, mode 0, up to 10 MHz
+``spi_cs_n``      in  east  ``sg13g2_IOPadIn``                  SPI chip select, active low
+``spi_mosi``      in  east  ``sg13g2_IOPadIn``                  SPI data in
+``spi_miso``      out east  ``sg13g2_IOPadTriOut16mA`` 16 mA    SPI data out, high impedance while
+                                                                ``spi_cs_n`` is high
+``irq``           out east  ``sg13g2_IOPadOut16mA``    16 mA    level interrupt, active high
+``adc_clk``       in  west  ``sg13g2_IOPadIn``                  forwarded ADC clock, 28.8 MHz
+``adc_data[9:0]`` in  west  ``sg13g2_IOPadIn``                  ADC word, two's complement
+``adc_frame``     in  west  ``sg13g2_IOPadIn``                  high on the I0 word
+``scan_in[3:0]``  in  north ``sg13g2_IOPadIn``                  scan chain inputs, tie low in use
+``scan_en``       in  north ``sg13g2_IOPadIn``                  scan shift enable, tie low in use
+``test_mode``     in  north ``sg13g2_IOPadIn``                  test mode, tie low in use
+``scan_out[3:0]`` out south ``sg13g2_IOPadOut16mA``    16 mA    scan chain outputs, follow the last
+                                                                flop of their chain in use
+================= === ===== ========================== ======== ======================================
+
+Pad cells and drives are those of the interface specification, section
+Ports, and the specification, section Pads.
+
+
+Supplies
+========
+
+The core runs from VDD and VSS, and the pad ring from IOVDD and IOVSS. The
+pads join their own supply rails by abutment around the ring, and the six VDD
+and six VSS pads feed a core ring on TopMetal1 and TopMetal2.
+
+========= ===== ====================== ===================== ==========================================
+Net       Pads  Sides (W, E, N, S)     Voltage               Feeds
+========= ===== ====================== ===================== ==========================================
+VDD       6     1, 1, 2, 2             1.20 V (1.08 to 1.32) core cells and SRAMs (``sg13g2_IOPadVdd``)
+VSS       6     1, 1, 2, 2             0 V                   core ground (``sg13g2_IOPadVss``)
+IOVDD     12    1, 4, 3, 4             3.3 V (3.0 to 3.6)    pad drivers (``sg13g2_IOPadIOVdd``)
+IOVSS     11    1, 3, 3, 4             0 V                   pad ground (``sg13g2_IOPadIOVss``)
+========= ===== ====================== ===================== ==========================================
+
+The pad counts are those of the ring order above. The voltage ranges are the
+kit corners at which the chip is timed (``flow/scenes.tcl`` and the
+``[[corner]]`` entries of ``signoff/crowberry_rx.toml``). The slow corner is
+1.08 V and 3.0 V at 125 C, the typical one 1.20 V and 3.3 V at 25 C, and the
+fast one 1.32 V and 3.6 V at -40 C.
+
+
+Clocks
+======
+
+=========== ========= =========== ===================================== ===============================
+Clock       Pad       Frequency   Source on the board                   Notes
+=========== ========= =========== ===================================== ===============================
+``clk``     east      115.2 MHz   the board's clock source              four times the ADC word rate
+``adc_clk`` west      28.8 MHz    forwarded by the ADC with its data    up to 100 ppm from ``clk`` / 4
+``spi_sck`` east      10 MHz max  the host, only inside a transaction   SCK low whenever ``spi_cs_n``
+                                                                        changes
+=========== ========= =========== ===================================== ===============================
+
+The three clocks are asynchronous to each other. Setup uncertainty is 0.26 ns
+on ``clk``, 3% of the period on the others, and hold uncertainty 0.05 ns on
+all of them (``constraints/func.sdc``). In test mode ``clk`` replaces both
+other clocks inside the chip. Frequencies and the 100 ppm tolerance come from
+the specification, section Clocking, and the interface specification, section
+Port timing.
+
+
+Resets
+======
+
+================= ============================ ==================================================
+Reset             Minimum length               Rule
+================= ============================ ==================================================
+chip (``rst_n``)  100 ns low                   ``spi_cs_n`` high throughout and for 200 ns after
+                                               ``rst_n`` rises, with ``clk`` and ``adc_clk`` running
+channel, decoder, 4 cycles of the unit's clock set by the CONTROL register over SPI, which any
+ADC capture                                    two SPI writes meet
+SPI shift logic   50 ns of ``spi_cs_n`` high   between two transactions
+================= ============================ ==================================================
+
+At power-up, hold ``rst_n`` low with ``spi_cs_n`` high until both supplies
+are up and ``clk`` and ``adc_clk`` run. Release ``rst_n``, and keep
+``spi_cs_n`` high for another 200 ns. The chip reset asserts at once, and
+each clock domain leaves it two edges of its own clock after ``rst_n`` rises.
+The 100 ns cover two ``adc_clk`` periods (69.4 ns) with margin. The
+first SPI transaction may start after the 200 ns. While ``rst_n`` is low,
+``irq`` is low, ``spi_miso`` is released and the ADC bus is ignored.
+
+The lengths come from the specification, section Resets, and the interface
+specification, section Resets at the ports.
+
+
+Port timing
+===========
+
+Every figure is taken at the pins against the named clock edge, as
+``constraints/func.sdc`` and ``constraints/shift.sdc`` state them.
+
+SPI
+---
+
+================================================= ========= ========= ==========================
+Parameter                                         Min       Max       Reference
+================================================= ========= ========= ==========================
+SCK period                                        100 ns
+``spi_mosi``, ``spi_cs_n`` change after SCK rise  0 ns      40 ns     each rising SCK edge
+``spi_miso`` valid before the next SCK rise       35 ns               launched on the falling
+                                                                      edge, so valid 15 ns
+                                                                      after it at 10 MHz
+``spi_miso`` held after SCK rise                  0 ns                rising SCK edge
+``spi_cs_n`` fall to first SCK rise               50 ns
+``spi_cs_n`` high between transactions            50 ns
+``spi_cs_n`` high after ``rst_n`` rises           200 ns
+================================================= ========= ========= ==========================
+
+The 40 ns and 35 ns budgets are the requirement's, and the host rules are
+those of the interface specification, section SPI transactions.
+
+ADC bus and asynchronous pins
+-----------------------------
+
+============================ ========= ========= ==========================================
+Port                         Min       Max       Reference
+============================ ========= ========= ==========================================
+``adc_data``, ``adc_frame``  2 ns      14 ns     after each rising ``adc_clk`` edge
+``rst_n``                                        asynchronous, synchronized inside
+``irq``                                          asynchronous to the host, from a flop on
+                                                 ``clk``
+============================ ========= ========= ==========================================
+
+The words come in the order I0 Q0 I1 Q1 I2 Q2 I3 Q3, one a rising edge, with
+``adc_frame`` high on I0 only.
+
+
+Test
+====
+
+In the application ``test_mode``, ``scan_en`` and ``scan_in`` are tied low.
+``test_mode`` high makes each reset synchronizer follow the ``rst_n`` pin and
+selects ``clk`` for the ADC and SPI domains. ``scan_en`` high shifts. Every
+clock gate then passes its clock.
+
+Scan
+----
+
+Four chains run from ``scan_in[n]`` (north) to ``scan_out[n]`` (south) and
+cover every flop. Shift runs at 25 MHz on ``clk``, with ``scan_in`` changing
+up to 10 ns after a rising ``clk`` edge and ``scan_out`` read up to 10 ns
+before the next one (``constraints/shift.sdc``). During scan the tester holds
+``rst_n`` high, ``spi_cs_n`` low (it resets the SPI shift flops directly) and
+``adc_data``, ``adc_frame`` and ``spi_mosi`` steady.
+
+====== ======= ============= ========================================
+Chain  Flops   Shift cycles  Note
+====== ======= ============= ========================================
+0      3,441   3,441
+1      3,442   3,441         opens with the falling-edge MISO flop,
+                             which adds no shift cycle
+2      3,441   3,441
+3      3,442   3,442
+====== ======= ============= ========================================
+
+The lengths are those of ``build/layout/scan_chains.txt`` of the routed chip
+of commit e728c78, where ``tools/scan_shift.sh`` shifted 256 bits through each
+chain with none wrong. A full load of 3,442 cycles takes 137.7 us at 25 MHz.
+*Final chip:* the lengths are read again from that build's chain file.
+
+Memory BIST
+-----------
+
+BIST runs a March C- test at speed on all 11 SRAMs and is driven over SPI in
+the functional mode (``test_mode`` low):
+
+1. Write CONTROL (0x0001) = 0x000003F0, which holds the channels, the decoder
+   and the ADC capture in reset.
+2. Write BIST_CONTROL (0x0007) = 0x00000001.
+3. Wait for ``irq`` with IRQ_MASK bit 7 set, or poll BIST_STATUS (0x0008)
+   until bit 1 (done) is 1. A run takes about 10,300 ``clk`` cycles (90 us).
+4. Read BIST_STATUS. Bit 3 (fail) 0 is a pass, and bits 26:16 name each
+   failed macro. Then write CONTROL to release the units.
+
+A start with any unit out of reset is refused and sets BIST_STATUS bit 2.
+Writing 0x00000311 in step 2 makes macro 3 report a fail, which checks the
+fail path. After BIST the macros hold test patterns, and the buffer flags,
+the decoder queue and every payload slot are cleared. The procedure and
+the macro index are those of the interface specification, section Memory
+BIST.
+
+
+Power
+=====
+
+The figures below are filled in from the final chip's run. Cell power is
+taken with the extracted parasitics of the final layout at the typical
+corner, in the functional mode, from the switching activity of the
+testbench runs named in the table.
+
+=============================================== ================== =========================================
+Figure                                          Value              Source
+=============================================== ================== =========================================
+core cell power at full load (four channels     *final chip*       ``make idle-ratio``,
+at 450 kbaud, ``test=workload``)                                   ``build/checks/idle_ratio.txt``
+core cell power in idle (carrier sense,         *final chip*       as above
+``test=idle``)
+idle over full load (limit 15%)                 *final chip*       as above
+pad power at full load                          *final chip*       as above, ``pads (out)`` row
+power over the virus window (``test=virus``)    *final chip*       sign-off power check, ``report.json``
+static drop on VDD (limit 21.6 mV)              *final chip*       sign-off ir check, maps in ``doc/images``
+static drop on VSS (limit 21.6 mV)              *final chip*       as above
+=============================================== ================== =========================================
+
+The virus window runs from the last soft bit of four blocks that end
+together to the fourth payload, with SPI reading the frame buffer
+throughout, so the decoder, the channels and SPI are all busy in it
+(specification, section Power and clock gating).
+
+
+Known limits of this release
+============================
+
+* The chip has not been made or measured. Every figure here comes from
+  simulation and static analysis of the layout.
+* The 8 pF board load lies above each output pad's Liberty
+  ``max_capacitance`` (2.1 and 2.2 pF for the 16 mA pads) but inside its delay
+  tables, which reach 15 pF for ``sg13g2_IOPadOut16mA`` and 10 pF for the
+  tri-state pad (``signoff/crowberry_rx.toml``, output pads). The 10 pF of
+  the tri-state pad count at the pad pin, where the bond pad adds about
+  0.25 pF (10.25 pF seen at 10 pF of board load in the sign-off run of
+  commit e728c78), so the board load on ``spi_miso`` must stay below about
+  9.7 pF.
+* The payload latency bound (80,000 cycles over the decoder lanes) holds only
+  while the host keeps a payload slot free. With all four slots ready the
+  decoder waits and sets IRQ_STATUS bit 5.
+* The Liberty models describe the functional mode only, and the slow and fast
+  SPEF scale one nominal extraction (see Hand-off views).
+* In test mode the ADC capture's gated registers take their clock and their
+  reset from ``clk`` through muxes, so event-driven simulators may race
+  there. The functional mode is not affected.
+* Sign-off status of the final chip: *final chip*, from its whole sign-off
+  run and ``signoff/pending``.
