@@ -115,6 +115,9 @@ own-checks-bad-inputs:
 	! $(PYTHON) scripts/utilization.py --def $(CHECK_DEF) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --target 40
 	! $(PYTHON) scripts/utilization.py --def $(CHECK_DEF) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --target 54
 	! $(PYTHON) scripts/utilization.py --def $(BAD_DIR)/missing.def --lef $(firstword $(CHECK_LEFS))
+	cp $(CHECK_DEF) $(BAD_DIR)/topmetal1.def
+	$(PYTHON) tests/faults/signal_on_topmetal1.py $(BAD_DIR)/topmetal1.def
+	! $(PYTHON) scripts/signal_layers.py --def $(BAD_DIR)/topmetal1.def
 	! $(PYTHON) scripts/tm2_spacing.py --def tests/cases/tm2_close.def
 	! $(PYTHON) scripts/idle_ratio.py --idle $(ACTIVITY_DIR)/workload_power.log --load $(ACTIVITY_DIR)/idle_power.log
 	! $(PYTHON) scripts/ir_maps.py --ir-dir $(BAD_DIR) --prefix $(BAD_DIR)/ir_

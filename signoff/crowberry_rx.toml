@@ -232,3 +232,58 @@ built = "build/views/crowberry_rx_*.lib"
 committed = "views/crowberry_rx_*.sdc"
 built = "build/views/crowberry_rx_*.sdc"
 
+# Faults for the project's own checks
+# Each plants a bad input into the copy's build (or its RTL) and runs the check as make signoff
+# does. The idle ratio's two netlist simulations take about 20 minutes, so its fault runs only at
+# a release.
+# The placed DEF lacks the clock tree and the repair buffers, about three points of utilization.
+[[fault]]
+name = "utilization_before_tree"
+build = "cp build/layout/place.def build/final/crowberry_rx.def"
+command = "make utilization"
+says = "utilization: FAIL"
+needs = ["build/layout/place.def", "build/final/crowberry_rx.def"]
+
+[[fault]]
+name = "signal_on_topmetal1"
+build = "python3 tests/faults/signal_on_topmetal1.py build/final/crowberry_rx.def"
+command = "make signal-layers"
+says = "signal_layers: FAIL"
+needs = ["build/final/crowberry_rx.def"]
+
+[[fault]]
+name = "close_tm2_lines"
+build = "python3 tests/faults/close_tm2_lines.py build/final/crowberry_rx.gds"
+command = "make tm2-spacing"
+says = "tm2_spacing: FAIL"
+needs = ["build/final/crowberry_rx.gds"]
+
+# The maps are drawn from a sample of the IR analysis in tests/cases/ir, because the analysis of
+# the run itself lies in the sign-off command's own folder.
+[[fault]]
+name = "empty_vss_drop_file"
+build = "sed -i '2,$d' tests/cases/ir/VSS.voltage.csv"
+command = "make ir-maps IR_DIR=tests/cases/ir"
+says = "holds no voltages"
+
+# The four demodulator datapath gates held open, so the datapaths are clocked in carrier sense.
+[[fault]]
+name = "open_datapath_gates"
+build = "python3 tests/faults/open_clock_gates.py build/final/crowberry_rx.v u_core.u_demod_0.u_datapath_gate.u_cell u_core.u_demod_1.u_datapath_gate.u_cell u_core.u_demod_2.u_datapath_gate.u_cell u_core.u_demod_3.u_datapath_gate.u_cell"
+command = "make idle-ratio"
+says = "against the specification's 15%"
+needs = ["build/final/crowberry_rx.v", "build/final/crowberry_rx.def", "build/views/crowberry_rx_typ.spef"]
+release = true
+
+[[fault]]
+patch = "tests/faults/irq_status_unknown.patch"
+command = "make four-state"
+says = "four-state: FAIL"
+needs = ["build/final/crowberry_rx.v"]
+
+[[fault]]
+name = "swapped_scan_links"
+build = "python3 scripts/swap_scan_links.py build/final/crowberry_rx.v build/layout/scan_chains.txt --chain 2 --positions 1000 1001 --out build/final/crowberry_rx.v"
+command = "make scan-shift"
+says = "scan_shift: FAIL"
+needs = ["build/final/crowberry_rx.v", "build/layout/scan_chains.txt"]
