@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Switching activity of a netlist under one run of the chip testbench, in Poppy, as SAIF.
 # Usage: tools/activity.sh OUT_DIR NETLIST TEST FROM TO [PLUSARG ...]
-#   FROM  window start in ns, or last:N for the last N core cycles of the run
-#   TO    window end in ns, or end for the end of the run
+#   FROM  window start in ns, last:N for the last N core cycles of the run, or figure:NAME for
+#         the time that the bench prints as FIGURE NAME
+#   TO    window end in ns, figure:NAME, or end for the end of the run
 set -u
 out=${1:?output folder}
 netlist=${2:?netlist}
@@ -13,6 +14,7 @@ shift 5
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 root=$(cd "$(dirname "$0")/.." && pwd)
 period_ns=8.68
+threads=${SIM_THREADS:-4}
 mkdir -p "$out/cache"
 cd "$root"
 [ -f "$netlist" ] || { echo "activity: FAIL, no netlist $netlist"; exit 1; }
@@ -29,22 +31,40 @@ models=(
 )
 mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 simulate() {
-  poppy sim -nospecify -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads 4 --seed 1 \
+  poppy sim -nospecify -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads "$threads" --seed 1 \
     --cache "$out/cache" --top activity_top "${models[@]}" "$@" "${bench[@]}" scripts/activity_top.sv
 }
 
-# A window at the end of the run: its length in time comes from the RTL, which runs the same
-# cycles as the netlist and takes a fraction of the time.
-if [[ $from == last:* ]]; then
+# A window at the end of the run or at the bench's own marks: its times come from the RTL,
+# which runs the same cycles as the netlist and takes a fraction of the time.
+if [[ $from == last:* || $from == figure:* || $to == figure:* ]]; then
   mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
   simulate "${rtl[@]}" "+test=$test" "$@" "+period_ns=$period_ns" > "$out/$test.rtl.log" 2>&1 \
     || { echo "activity: FAIL, the RTL run of $test failed, see $out/$test.rtl.log"; exit 1; }
+  grep -q '^BENCH PASS' "$out/$test.rtl.log" || { echo "activity: FAIL, $test did not pass on the RTL"; exit 1; }
   end_ns=$(awk '/^ACTIVITY end_ns/ { print $3 }' "$out/$test.rtl.log")
-  from=$(python3 -c "print(f'{max(0.0, $end_ns - ${from#last:} * $period_ns):.3f}')")
-  echo "activity: $test ends at $end_ns ns on the RTL, window from $from ns"
+  figure() {
+    local value
+    value=$(awk -v name="$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$out/$test.rtl.log")
+    [ -n "$value" ] || { echo "activity: FAIL, the RTL run of $test prints no FIGURE $1" >&2; return 1; }
+    echo "$value"
+  }
+  if [[ $from == last:* ]]; then
+    from=$(python3 -c "print(f'{max(0.0, $end_ns - ${from#last:} * $period_ns):.3f}')")
+  elif [[ $from == figure:* ]]; then
+    from=$(figure "${from#figure:}") || exit 1
+  fi
+  if [[ $to == figure:* ]]; then
+    to=$(figure "${to#figure:}") || exit 1
+  fi
+  echo "activity: $test ends at $end_ns ns on the RTL, window from $from ns to $to"
 fi
 window=("+activity_from_ns=$from")
-[ "$to" != end ] && window+=("+activity_to_ns=$to")
+if [ "$to" != end ]; then
+  python3 -c "import sys; sys.exit(0 if $to > $from else 1)" \
+    || { echo "activity: FAIL, the window ends at $to ns, not after its start at $from ns"; exit 1; }
+  window+=("+activity_to_ns=$to")
+fi
 
 # Ticks are picoseconds under the 1 ns / 1 ps time scale
 ticks=$(python3 -c "print(round($from * 1000))")
