@@ -42,29 +42,21 @@ def instances(netlist):
         yield cell, name.lstrip("\\"), {pin: net.strip() for pin, net in pins.items() if net.strip()}
 
 
-def unit_of(name):
+def unit_of(name, depth=UNIT_DEPTH):
     if re.match(r"(g_\w+\[\d+\]\.)?u_pad_", name):
         return "pad ring"
     unit = []
     for part in name.split(".")[:-1]:
         unit.append(part)
-        if len([p for p in unit if not p.startswith("g_")]) == UNIT_DEPTH:
+        if len([p for p in unit if not p.startswith("g_")]) == depth:
             break
     return ".".join(unit) or None
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lib", action="append", default=[], help="Liberty file for cell areas and pin directions")
-    parser.add_argument("netlist")
-    options = parser.parse_args()
-
-    areas, outputs = {}, {}
-    for liberty in options.lib:
-        read_liberty(liberty, areas, outputs)
-
-    cells = list(instances(options.netlist))
-    unit = [unit_of(name) for _, name, _ in cells]
+def assign_units(cells, outputs, depth=UNIT_DEPTH):
+    """Unit of each cell: its own prefix, else that of the nearest named cell that it feeds, else
+    of the nearest one that feeds it."""
+    unit = [unit_of(name, depth) for _, name, _ in cells]
     driver, readers = {}, collections.defaultdict(list)
     for index, (cell, _, pins) in enumerate(cells):
         for pin, net in pins.items():
@@ -93,6 +85,21 @@ def main():
                     if unit[reader] is None:
                         unit[reader] = unit[index]
                         queue.append(reader)
+    return unit
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lib", action="append", default=[], help="Liberty file for cell areas and pin directions")
+    parser.add_argument("netlist")
+    options = parser.parse_args()
+
+    areas, outputs = {}, {}
+    for liberty in options.lib:
+        read_liberty(liberty, areas, outputs)
+
+    cells = list(instances(options.netlist))
+    unit = assign_units(cells, outputs)
 
     counts, area, flops = collections.Counter(), collections.Counter(), collections.Counter()
     for (cell, _, _), found in zip(cells, unit):

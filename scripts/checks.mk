@@ -84,11 +84,18 @@ idle-ratio:
 	    --window "idle: test=idle, $(IDLE_FROM_NS) to $(IDLE_TO_NS) ns (100,000 cycles in carrier sense)" \
 	    --out $(CHECKS_DIR)/idle_ratio.txt
 
-# IR maps of both rails from the sign-off command's analysis
+# IR maps of both rails from the sign-off command's analysis, on the limit's scale and on each
+# rail's own, and the five worst spots of each rail with the cells and grid there
+IR_POWER ?= $(SIGNOFF_DIR)/power/instances.tsv
+IR_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+
 ir-maps:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/ir_maps.py --ir-dir $(IR_DIR) --nets VDD VSS --prefix $(IR_MAP_PREFIX) \
 	    --out $(CHECKS_DIR)/ir_maps.txt
+	$(PYTHON) scripts/ir_spots.py --ir-dir $(IR_DIR) --nets VDD VSS --power $(IR_POWER) --def $(CHECK_DEF) \
+	    --netlist $(CHECK_NETLIST) $(foreach lib,$(IR_LIBS),--lib $(lib)) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
+	    --out $(CHECKS_DIR)/ir_spots.txt
 
 # No control output unknown after reset, on the RTL and on the final netlist
 four-state:
@@ -121,6 +128,10 @@ own-checks-bad-inputs:
 	! $(PYTHON) scripts/tm2_spacing.py --def tests/cases/tm2_close.def
 	! $(PYTHON) scripts/idle_ratio.py --idle $(ACTIVITY_DIR)/workload_power.log --load $(ACTIVITY_DIR)/idle_power.log
 	! $(PYTHON) scripts/ir_maps.py --ir-dir $(BAD_DIR) --prefix $(BAD_DIR)/ir_
+	! $(PYTHON) scripts/ir_spots.py --ir-dir $(BAD_DIR) --power $(IR_POWER) --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) \
+	    $(foreach lib,$(IR_LIBS),--lib $(lib)) $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+	! $(PYTHON) scripts/ir_spots.py --ir-dir $(IR_DIR) --power $(IR_POWER) --def $(CHECK_DEF) --netlist $(NETLIST) \
+	    $(foreach lib,$(IR_LIBS),--lib $(lib)) $(foreach lef,$(CHECK_LEFS),--lef $(lef))
 	cp -r rtl $(BAD_DIR)/rtl
 	sed -i "s/      status <= '0;/      status <= 'x;/" $(BAD_DIR)/rtl/interrupt.sv
 	! RTL_DIR=$(BAD_DIR)/rtl tools/four_state.sh $(BAD_DIR)/four_state

@@ -156,6 +156,13 @@ def main():
         picture = f"{options.prefix}{net}.png"
         worst, x, y = draw_map(net, points, options.supply, options.scale_mv, options.pixel_um, die, picture)
         lines.append(f"{net}: worst drop {worst:.2f} mV at ({x:.1f}, {y:.1f}) um over {len(points)} nodes, map {picture}")
+
+        # Far below the limit every node draws in one colour, so the same map is drawn again on a
+        # scale that ends at the rail's own worst drop, rounded up to 0.1 mV.
+        own_scale = max(0.1, np.ceil(worst * 10.0) / 10.0)
+        picture = f"{options.prefix}{net}_own_scale.png"
+        draw_map(net, points, options.supply, own_scale, options.pixel_um, die, picture)
+        lines.append(f"{net}: map on a scale of 0 to {own_scale:g} mV, {picture}")
     lines.append(f"ir_maps: {'FAIL' if failed else 'PASS'}")
     print("\n".join(lines))
     if options.out:
