@@ -23,7 +23,7 @@ BLOCK_CYCLES = 1064960
 IDLE_FROM_NS = 100000
 IDLE_TO_NS = 968000
 
-OWN_CHECKS = utilization signal-layers tm2-spacing idle-ratio ir-maps four-state scan-shift
+OWN_CHECKS = utilization signal-layers tm2-spacing idle-ratio power-classes ir-maps four-state scan-shift
 
 .PHONY: own-checks own-checks-bad-inputs signoff bench-netlist $(OWN_CHECKS)
 
@@ -58,31 +58,55 @@ tm2-spacing:
 	$(PYTHON) scripts/tm2_spacing.py $(TM2_SOURCE) --out $(CHECKS_DIR)/tm2_spacing.txt \
 	    --markers $(CHECKS_DIR)/tm2_spacing_markers.txt
 
-# Idle ratio
+# Activity windows of the bench on the netlist, and the power of each
 # Full load is the last block period of the workload run, which holds the four blocks on air and
 # their decoding. Idle is 100,000 cycles of the idle run, 100 us after its start, with the channels
-# enabled in carrier sense and no host transaction.
+# enabled in carrier sense and no host transaction. The virus window runs from the last soft bit of
+# the four coincident blocks to the fourth payload, as the bench prints them.
 ACTIVITY_DIR = $(CHECKS_DIR)/activity
+ACTIVITY_RUNS = idle workload virus
+POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+             $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
-idle-ratio:
-	@mkdir -p $(ACTIVITY_DIR)
-	tools/activity.sh $(ACTIVITY_DIR) $(CHECK_NETLIST) workload last:$(BLOCK_CYCLES) end > $(ACTIVITY_DIR)/workload.out 2>&1; \
-	    status=$$?; cat $(ACTIVITY_DIR)/workload.out; exit $$status
-	tools/activity.sh $(ACTIVITY_DIR) $(CHECK_NETLIST) idle $(IDLE_FROM_NS) $(IDLE_TO_NS) +activity_quiet
-	for run in workload idle; do \
-	    $(PYTHON) scripts/saif_pins.py --saif $(ACTIVITY_DIR)/$$run.saif --def $(POWER_DEF) \
-	        --scope activity_top/bench/dut --out $(ACTIVITY_DIR)/$${run}_pins.saif || exit 1; \
-	    POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(ACTIVITY_DIR)/$${run}_pins.saif \
-	        POWER_SCOPE=activity_top/bench/dut openroad -threads $(THREADS) -exit -no_init scripts/power.tcl \
-	        > $(ACTIVITY_DIR)/$${run}_power.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/$${run}_power.log; exit 1; }; \
-	done
+activity_window = \
+	@mkdir -p $(ACTIVITY_DIR); \
+	tools/activity.sh $(ACTIVITY_DIR) $(CHECK_NETLIST) $(1) > $(ACTIVITY_DIR)/$(firstword $(1)).out 2>&1 \
+	    || { cat $(ACTIVITY_DIR)/$(firstword $(1)).out; rm -f $@; exit 1; }; \
+	cat $(ACTIVITY_DIR)/$(firstword $(1)).out
+
+$(ACTIVITY_DIR)/workload.saif: $(CHECK_NETLIST)
+	$(call activity_window,workload last:$(BLOCK_CYCLES) end)
+$(ACTIVITY_DIR)/idle.saif: $(CHECK_NETLIST)
+	$(call activity_window,idle $(IDLE_FROM_NS) $(IDLE_TO_NS) +activity_quiet)
+$(ACTIVITY_DIR)/virus.saif: $(CHECK_NETLIST)
+	$(call activity_window,virus figure:virus_start_ns figure:virus_end_ns)
+
+$(ACTIVITY_DIR)/%_power.log: $(ACTIVITY_DIR)/%.saif scripts/power.tcl scripts/saif_pins.py
+	$(PYTHON) scripts/saif_pins.py --saif $< --def $(POWER_DEF) --scope activity_top/bench/dut --out $(ACTIVITY_DIR)/$*_pins.saif
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(ACTIVITY_DIR)/$*_pins.saif POWER_INSTANCES=1 \
+	    POWER_SCOPE=activity_top/bench/dut openroad -threads $(THREADS) -exit -no_init scripts/power.tcl \
+	    > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+
+power_windows = \
+	--window "netlist $(CHECK_NETLIST), layout $(POWER_DEF)" \
+	--window "parasitics $(if $(POWER_SPEF),extracted $(POWER_SPEF),estimated from the placement), typical corner, functional mode" \
+	--window "$$(grep -h '^activity: workload ends' $(ACTIVITY_DIR)/workload.out)" \
+	--window "full load: test=workload, last $(BLOCK_CYCLES) cycles of the run (one block on air)" \
+	--window "idle: test=idle, $(IDLE_FROM_NS) to $(IDLE_TO_NS) ns (100,000 cycles in carrier sense)"
+
+# Idle ratio
+idle-ratio: $(ACTIVITY_DIR)/workload_power.log $(ACTIVITY_DIR)/idle_power.log
 	$(PYTHON) scripts/idle_ratio.py --idle $(ACTIVITY_DIR)/idle_power.log --load $(ACTIVITY_DIR)/workload_power.log \
-	    --window "netlist $(CHECK_NETLIST), layout $(POWER_DEF)" \
-	    --window "parasitics $(if $(POWER_SPEF),extracted $(POWER_SPEF),estimated from the placement), typical corner, functional mode" \
-	    --window "$$(grep -h '^activity: workload ends' $(ACTIVITY_DIR)/workload.out)" \
-	    --window "full load: test=workload, last $(BLOCK_CYCLES) cycles of the run (one block on air)" \
-	    --window "idle: test=idle, $(IDLE_FROM_NS) to $(IDLE_TO_NS) ns (100,000 cycles in carrier sense)" \
-	    --out $(CHECKS_DIR)/idle_ratio.txt
+	    $(power_windows) --out $(CHECKS_DIR)/idle_ratio.txt
+
+# Power by class in idle, at full load and in the virus window
+power-classes: $(foreach run,$(ACTIVITY_RUNS),$(ACTIVITY_DIR)/$(run)_power.log)
+	$(PYTHON) scripts/power_classes.py $(foreach run,$(ACTIVITY_RUNS),--run $(run)=$(ACTIVITY_DIR)/$(run)_power.log) \
+	    --netlist $(CHECK_NETLIST) $(foreach lib,$(POWER_LIBS),--lib $(lib)) $(power_windows) \
+	    --window "$$(grep -h '^activity: virus ends' $(ACTIVITY_DIR)/virus.out)" \
+	    --window "virus: test=virus, from FIGURE virus_start_ns to FIGURE virus_end_ns of the run on the RTL" \
+	    --out $(CHECKS_DIR)/power_classes.txt
 
 # IR maps of both rails from the sign-off command's analysis, on the limit's scale and on each
 # rail's own, and the five worst spots of each rail with the cells and grid there
@@ -132,6 +156,11 @@ own-checks-bad-inputs:
 	    $(foreach lib,$(IR_LIBS),--lib $(lib)) $(foreach lef,$(CHECK_LEFS),--lef $(lef))
 	! $(PYTHON) scripts/ir_spots.py --ir-dir $(IR_DIR) --power $(IR_POWER) --def $(CHECK_DEF) --netlist $(NETLIST) \
 	    $(foreach lib,$(IR_LIBS),--lib $(lib)) $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+	head -40 $(ACTIVITY_DIR)/virus_power.log > $(BAD_DIR)/groups_only_power.log
+	! $(PYTHON) scripts/power_classes.py --run virus=$(BAD_DIR)/groups_only_power.log --netlist $(CHECK_NETLIST) \
+	    $(foreach lib,$(POWER_LIBS),--lib $(lib))
+	! $(PYTHON) scripts/power_classes.py --run virus=$(ACTIVITY_DIR)/virus_power.log --netlist $(NETLIST) \
+	    $(foreach lib,$(POWER_LIBS),--lib $(lib))
 	cp -r rtl $(BAD_DIR)/rtl
 	sed -i "s/      status <= '0;/      status <= 'x;/" $(BAD_DIR)/rtl/interrupt.sv
 	! RTL_DIR=$(BAD_DIR)/rtl tools/four_state.sh $(BAD_DIR)/four_state

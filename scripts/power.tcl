@@ -30,3 +30,8 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_power -digits 6
+
+# Each instance, for the power by class
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES)} {
+    report_power -instances [get_cells *] -digits 6
+}
