@@ -25,7 +25,7 @@ IDLE_TO_NS = 968000
 
 OWN_CHECKS = utilization signal-layers tm2-spacing idle-ratio power-classes ir-maps four-state scan-shift
 
-.PHONY: own-checks own-checks-bad-inputs signoff bench-netlist $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad-inputs signoff bench-netlist mbist-fault $(OWN_CHECKS)
 
 # Every own check runs even after one has failed, so each is started as a make of its own.
 checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -137,6 +137,16 @@ scan-shift:
 # The whole testbench in the four-state simulator on the final netlist, for the record
 bench-netlist:
 	tools/bench_four_state.sh $(CHECKS_DIR)/bench_netlist $(CHECK_NETLIST)
+
+# Memory BIST on the final netlist with one macro's read data bit stuck at 0 in a scratch copy: the
+# bench's clean BIST run must fail and name that macro alone. One 256x32 bank and one 512x64 buffer.
+mbist-fault:
+	@mkdir -p $(CHECKS_DIR)
+	tools/mbist_fault.sh $(CHECKS_DIR)/mbist_fault_c1 $(CHECK_NETLIST) 'u_core.u_decoder.g_bank[1].u_c.u_macro' 5 5 \
+	    > $(CHECKS_DIR)/mbist_fault.txt 2>&1; status=$$?; \
+	tools/mbist_fault.sh $(CHECKS_DIR)/mbist_fault_buffer2 $(CHECK_NETLIST) u_core.u_buffer_2.u_sram.u_macro 2 63 \
+	    >> $(CHECKS_DIR)/mbist_fault.txt 2>&1 || status=1; \
+	cat $(CHECKS_DIR)/mbist_fault.txt; exit $$status
 
 # Each own script on a bad input, where it must fail
 BAD_DIR = $(CHECKS_DIR)/bad_inputs
