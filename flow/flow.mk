@@ -31,7 +31,10 @@ CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_i
              $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
 
 TM2_STRAP_WIDTH ?=
-export TOP THREADS LANES SDC TM2_STRAP_WIDTH SYNTH_DIR LAYOUT_DIR NETLIST SYNTH_LIBS SYNTH_LEFS RTL_FILES
+TM1_STRAP_WIDTH ?=
+STREET_TM1_STRAPS ?=
+GRID_OPTIONS = $(strip $(TM2_STRAP_WIDTH) $(if $(TM1_STRAP_WIDTH),tm1=$(TM1_STRAP_WIDTH)) $(if $(STREET_TM1_STRAPS),street=$(STREET_TM1_STRAPS)))
+export TOP THREADS LANES SDC TM2_STRAP_WIDTH TM1_STRAP_WIDTH STREET_TM1_STRAPS SYNTH_DIR LAYOUT_DIR NETLIST SYNTH_LIBS SYNTH_LEFS RTL_FILES
 export SYNTH_SDC = $(SDC)
 
 # Content stamps
@@ -73,7 +76,7 @@ $(LAYOUT_DIR)/macros.sha: $(LAYOUT_DIR)/floorplan.odb FORCE
 $(LAYOUT_DIR)/scan.sha: $(LAYOUT_DIR)/macros.odb FORCE
 	$(call stamp,$(LAYOUT_DIR)/macros.def flow/settings.tcl flow/scan.tcl,)
 $(LAYOUT_DIR)/grid.sha: $(LAYOUT_DIR)/scan.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/scan.def flow/settings.tcl flow/grid.tcl,$(TM2_STRAP_WIDTH))
+	$(call stamp,$(LAYOUT_DIR)/scan.def flow/settings.tcl flow/grid.tcl,$(GRID_OPTIONS))
 $(LAYOUT_DIR)/place.sha: $(LAYOUT_DIR)/grid.odb FORCE
 	$(call stamp,$(LAYOUT_DIR)/grid.def flow/settings.tcl flow/place.tcl $(SDC) constraints/board.sdc,)
 
