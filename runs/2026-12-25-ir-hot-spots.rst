@@ -73,7 +73,7 @@ Each measure is a flow option of ``flow/grid.tcl``, off by default, and
 of the resized layout's scan stage (core sized for 52%) it gave the same
 special nets as that layout's own grid. On that copy we ran ``flow/grid.tcl``
 under each option, ``flow/place.tcl`` and the global-route estimate
-(``flow/congestion.tcl``) under three of them, and the placement checks on the
+(``flow/congestion.tcl``) under four of them, and the placement checks on the
 combined one. Nothing was routed.
 
 To compare them we also rebuilt the grid of the routed chip of e728c78 under
@@ -94,16 +94,17 @@ Option                      Change                         VDD worst   VSS worst
                             bank columns (x 640 to 2303)
 ``TM1_STRAP_WIDTH=8``       TopMetal1 straps 8 um, via     6.18 mV     6.10 mV     270
                             stacks kept at 10 cuts (4 um)
-``TM2_STRAP_WIDTH=16``      TopMetal2 straps 16 um         6.35 mV     6.25 mV     (not run)
+``TM2_STRAP_WIDTH=16``      TopMetal2 straps 16 um         6.35 mV     6.25 mV     211
 ring 10 um (trial only)     ring 10 um on both layers      6.47 mV     (not run)   (not run)
-all three above but ring    combined                       4.69 mV     5.81 mV     244
+the first three together    combined                       4.69 mV     5.81 mV     244
 ==========================  =============================  ==========  ==========  ============
 
 The edges are the placed global-route estimate's gcell edges over the capacity
 left after the 30% reserve; every one still had free tracks in each run, and
 the placement checks passed on the combined grid (check_power_grid on both
 nets, 0 failures). The TopMetal2 spacing script found no violation on any of
-the grids. ``TM2_STRAP_WIDTH=20`` gave 6.64 mV, worse than 16 um, and was left
+the grids. With 16 um TopMetal2 alone, pdngen left out one TopMetal1 to
+TopMetal2 via (PDN-0110, at 1238, 926 um); the combined grid has none missing. ``TM2_STRAP_WIDTH=20`` gave 6.64 mV, worse than 16 um, and was left
 out.
 
 * ``STREET_TM1_STRAPS=1`` halves the Metal1 run to a via stack over the bank
@@ -154,3 +155,11 @@ draw nothing here. Idle is ``test=idle`` from 100 to 968 us, full load the last
 classes add up to the timing tool's groups within 2 uW. The virus total,
 71.5 mW, is 1.7% above sign-off's 70.3 mW, which extracts its own parasitics.
 The clock network is 59% of idle cell power, and the idle ratio stays 10.3%.
+
+The same target on the resized layout's final netlist (core sized for 52%),
+whose parasitics were not extracted yet and so were estimated from the
+placement, gave 1.68 mW idle, 18.74 mW at full load and 64.00 mW in the virus
+window for the standard cells, of which the clock network is 0.82, 3.86 and
+10.49 mW. The estimate leaves out much of the clock wiring, so these figures
+are lower than extracted ones would be and do not compare with the table
+above.
