@@ -6,12 +6,13 @@ open_stage scan
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Hot-spot options
-# Each is off by default, so that the committed layout rebuilds unchanged:
-#   TM2_STRAP_WIDTH      TopMetal2 strap width (10 um)
-#   TM1_STRAP_WIDTH      TopMetal1 strap width (4 um); above 4 um the via stacks down to Metal1
+# The defaults are the measures against the IR hot spots in the decoder street. The grid before
+# them rebuilds with TM2_STRAP_WIDTH=10 TM1_STRAP_WIDTH=4 STREET_TM1_STRAPS=0.
+#   TM2_STRAP_WIDTH      TopMetal2 strap width (16 um)
+#   TM1_STRAP_WIDTH      TopMetal1 strap width (8 um); above 4 um the via stacks down to Metal1
 #                        keep 10 cuts, so that their landings stay 4 um wide
-#   STREET_TM1_STRAPS=1  a second TopMetal1 pair halfway between the others over the columns of
-#                        the decoder banks, with its own via stacks down to the Metal1 rails
+#   STREET_TM1_STRAPS    1 puts a second TopMetal1 pair halfway between the others over the
+#                        columns of the decoder banks, with its own via stacks down to the rails
 proc grid_option {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -26,7 +27,7 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {8.0 8.0} -spacings {5.0 5.0} \
     -core_offsets {4.0 4.0} -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-set tm1_strap_width [grid_option TM1_STRAP_WIDTH 4.0]
+set tm1_strap_width [grid_option TM1_STRAP_WIDTH 8.0]
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_strap_width -spacing 4.0 -pitch 60.0 -offset 20.0 \
     -extend_to_core_ring
 
@@ -34,7 +35,7 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_strap_width -spacing
 # The extra pairs lie 30 um after the regular ones and cover the columns from the left edge of the
 # leftmost decoder bank to the right edge of the rightmost one. They run the core's full height,
 # since a stripe cannot stop at the street.
-if {[grid_option STREET_TM1_STRAPS 0]} {
+if {[grid_option STREET_TM1_STRAPS 1]} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
@@ -59,10 +60,9 @@ if {[grid_option STREET_TM1_STRAPS 0]} {
         -offset $street_offset -number_of_straps $street_pairs -extend_to_core_ring
 }
 
-# The TopMetal2 straps are 10 um wide since the first IR maps, whose worst drop lay in the
-# decoder street at the core's centre (6 um then; TM2_STRAP_WIDTH=6 rebuilds those maps).
-# TopMetal2 carries no signal, so the width costs no routing.
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width [grid_option TM2_STRAP_WIDTH 10.0] -spacing 6.0 -pitch 60.0 \
+# TopMetal2 carries no signal, so the strap width costs no routing. It grew from 6 to 10 um after
+# the first IR maps, and to 16 um with the street measures; 20 um gave a larger drop.
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width [grid_option TM2_STRAP_WIDTH 16.0] -spacing 6.0 -pitch 60.0 \
     -offset 20.0 -extend_to_core_ring
 if {$tm1_strap_width > 4.0} {
     add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 10
