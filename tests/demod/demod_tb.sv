@@ -21,6 +21,7 @@ module demod_tb;
   int  frame_glitch;
   int  adc_reset_at;
   int  capture_corrupt;
+  int  disable_channel;
   int  offset_hz [CHANNELS];
   int  noise_sigma [CHANNELS];
   int  error_limit [CHANNELS];
@@ -34,6 +35,7 @@ module demod_tb;
     frame_glitch = -1;
     adc_reset_at = -1;
     capture_corrupt = -1;
+    disable_channel = -1;
     void'($value$plusargs("adc_ppm=%f", adc_ppm));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("soft_shift=%d", soft_shift));
@@ -42,6 +44,7 @@ module demod_tb;
     void'($value$plusargs("frame_glitch=%d", frame_glitch));
     void'($value$plusargs("adc_reset_at=%d", adc_reset_at));
     void'($value$plusargs("capture_corrupt=%d", capture_corrupt));
+    void'($value$plusargs("disable_channel=%d", disable_channel));
     for (int channel = 0; channel < CHANNELS; channel++) begin
       offset_hz[channel] = channel % 2 == 0 ? 40000 : -40000;
       noise_sigma[channel] = channel < 2 ? 40 : 100;
@@ -180,6 +183,7 @@ module demod_tb;
   logic [CHANNELS-1:0][7:0]  blocks_received;
   logic [CHANNELS-1:0][15:0] freq_estimate;
   logic [CHANNELS-1:0][1:0]  half_full;
+  logic [CHANNELS-1:0]       channel_enable = '1;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     channel_demod u_demod (
@@ -189,7 +193,7 @@ module demod_tb;
       .sample_valid(sample_valid),
       .sample_i(sample_i[channel]),
       .sample_q(sample_q[channel]),
-      .enable(1'b1),
+      .enable(channel_enable[channel]),
       .sync_word(SYNC_WORD),
       .sync_threshold(6'd3),
       .energy_threshold(8'(energy_threshold)),
@@ -294,12 +298,20 @@ module demod_tb;
     end
   end
 
+  logic [CHANNELS-1:0] hold_ready = '0;
+  bit                  channel_stopped = 1'b0;
+
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_buffer
-    assign wr_ready[channel] = loader_busy[channel] == 0 && cycle % 5 != 2;
+    assign wr_ready[channel] = !hold_ready[channel] && loader_busy[channel] == 0
+                               && (cycle % 5 != 2 || channel == disable_channel);
   end
 
   always @(posedge clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (wr_valid[channel] && wr_ready[channel] && channel_stopped && channel == disable_channel) begin
+        $display("ERROR channel %0d: write to word %0d taken after the enable was cleared", channel, wr_addr[channel]);
+        capture_errors++;
+      end
       if (wr_valid[channel] && wr_ready[channel]) begin
         buffer[channel][wr_addr[channel]] <= wr_data[channel];
       end
@@ -412,6 +424,35 @@ module demod_tb;
       $display("BENCH PASS");
     end
     $finish;
+  end
+
+  // Disable in mid-block
+  // The buffer holds the channel's first write pending, the enable falls,
+  // and the buffer turns ready in the cycle after. A disabled channel stops
+  // at once, so the write must never be taken and the block is abandoned.
+  initial begin
+    if (disable_channel >= 0) begin
+      wait (in_block[disable_channel]);
+      @(negedge clk) hold_ready[disable_channel] = 1'b1;
+      wait (wr_valid[disable_channel]);
+      @(negedge clk) channel_enable[disable_channel] = 1'b0;
+      @(negedge clk) begin
+        hold_ready[disable_channel] = 1'b0;
+        channel_stopped = 1'b1;
+      end
+      repeat (600) @(negedge clk);
+      if (receiving[disable_channel] || in_block[disable_channel]) begin
+        $display("ERROR channel %0d: still receiving after the enable was cleared", disable_channel);
+        capture_errors++;
+      end
+      $display("disable: channel %0d stopped at cycle %0d, %0d capture errors", disable_channel, cycle, capture_errors);
+      if (capture_errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+      $finish;
+    end
   end
 
   // Watchdog

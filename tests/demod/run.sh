@@ -86,6 +86,7 @@ run adc_slow pass - +seed=3 +adc_ppm=-100
 run clean pass - +seed=4 +adc_ppm=0 +sigma0=0 +sigma1=0 +sigma2=0 +sigma3=0 +offset0=0 +offset1=0 +offset2=0 +offset3=0 +limit2=0 +limit3=0 +limit0=0 +limit1=0
 run frame_glitch pass - +seed=5 +adc_ppm=37 +frame_glitch=20000
 run adc_soft_reset pass - +seed=8 +adc_ppm=-60 +adc_reset_at=300
+run disable_mid_block pass - +seed=10 +disable_channel=3
 
 # Checks that must fail
 run wrong_body fail "ERROR channel 1: 4096 bit errors" +seed=6 +corrupt=1
