@@ -3,6 +3,7 @@
 # make model            reference vectors in tests/cases
 # make bench            the top-level testbench, every run
 # make units            unit tests of the decoder, demodulator, host port and BIST
+# make survivors        surviving sign-off mutants against the RTL, by trace and proof
 # make place            synthesis, floorplan, power grid and placement
 # make route            scan stitching, clock trees, routing
 # make eco              the scripted change on the routed chip (clock-pin slew)
@@ -22,7 +23,7 @@ EQUIV_NETLIST = $(LAYOUT_DIR)/place.v
 include tools/equivalence.mk
 include scripts/checks.mk
 
-.PHONY: model model-check bench units signoff-function early equivalence ci
+.PHONY: model model-check bench units survivors signoff-function early equivalence ci
 
 model:
 	$(PYTHON) model/generate.py --out tests/cases
@@ -38,6 +39,9 @@ units:
 	bash tests/demod/run.sh
 	bash tests/host/run.sh
 	bash tests/mbist/run.sh
+
+survivors:
+	bash tests/survivors/run.sh
 
 # Sign-off's own checks on the sources: lock, design.json, the bench, the mutants and coverage
 signoff-function:
