@@ -7,10 +7,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Hot-spot options
 # The defaults are the measures against the IR hot spots in the decoder street. The grid before
-# them rebuilds with TM2_STRAP_WIDTH=10 TM1_STRAP_WIDTH=4 STREET_TM1_STRAPS=0.
+# them rebuilds with TM2_STRAP_WIDTH=10 STREET_TM1_STRAPS=0.
 #   TM2_STRAP_WIDTH      TopMetal2 strap width (16 um)
-#   TM1_STRAP_WIDTH      TopMetal1 strap width (8 um); above 4 um the via stacks down to Metal1
-#                        keep 10 cuts, so that their landings stay 4 um wide
+#   TM1_STRAP_WIDTH      TopMetal1 strap width (4 um); above 4 um the via stacks down to Metal1
+#                        keep 10 cuts, so that their landings stay 4 um wide. At 8 um the stacks
+#                        beside the channel buffers' halos, where the rails end under the strap,
+#                        broke TopVia1 cut spacing in 54 places.
 #   STREET_TM1_STRAPS    1 puts a second TopMetal1 pair halfway between the others over the
 #                        columns of the decoder banks, with its own via stacks down to the rails
 proc grid_option {name default} {
@@ -27,7 +29,7 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {8.0 8.0} -spacings {5.0 5.0} \
     -core_offsets {4.0 4.0} -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-set tm1_strap_width [grid_option TM1_STRAP_WIDTH 8.0]
+set tm1_strap_width [grid_option TM1_STRAP_WIDTH 4.0]
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_strap_width -spacing 4.0 -pitch 60.0 -offset 20.0 \
     -extend_to_core_ring
 

@@ -15,7 +15,7 @@ POWER_DEF ?= $(CHECK_DEF)
 POWER_SPEF ?= $(wildcard $(VIEWS_DIR)/$(TOP)_typ.spef)
 IR_DIR ?= $(SIGNOFF_DIR)/ir
 # The layout of the maps before the hot-spot measures is rebuilt with TM2_STRAP_WIDTH=10
-# TM1_STRAP_WIDTH=4 STREET_TM1_STRAPS=0 and IR_MAP_PREFIX=$(CHECKS_DIR)/ir_before_hot_spots_.
+# STREET_TM1_STRAPS=0 and IR_MAP_PREFIX=$(CHECKS_DIR)/ir_before_hot_spots_.
 IR_MAP_PREFIX ?= $(CHECKS_DIR)/ir_after_hot_spots_
 
 # A block on air, in core cycles, and an idle stretch of 100,000 cycles in carrier sense
