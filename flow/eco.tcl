@@ -38,11 +38,45 @@ proc slow_clock_drivers {} {
     return $drivers
 }
 
+# A register left far from the rest of its leaf by the repairs after the tree hangs on a long
+# wire, whose slew sign-off's extraction reads about a fifth higher than this one (0.135 ns here
+# was 0.163 ns there). Such a pin gets a buffer of its own beside it, which a larger driver
+# cannot replace.
+set far_aim 0.115
+set far_reach [expr {150 * [$block getDbUnitsPerMicron]}]
+
+proc far_clock_pins {} {
+    global clock_pins far_aim far_reach block
+    set far {}
+    foreach pin $clock_pins {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $far_aim} continue
+        set name [get_full_name $pin]
+        set inst [$block findInst [file dirname $name]]
+        if {$inst eq "NULL"} continue
+        set term [$inst findITerm [file tail $name]]
+        lassign [$term getAvgXY] found pin_x pin_y
+        foreach other [[$term getNet] getITerms] {
+            if {![$other isOutputSignal]} continue
+            lassign [$other getAvgXY] found driver_x driver_y
+            set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+            if {$distance > $far_reach} {
+                lappend far [list $name $pin_x $pin_y]
+                puts [format "ECO: %s %.3f ns, %.0f um from its driver %s" $name $slew \
+                    [expr {$distance / double([$block getDbUnitsPerMicron])}] [[$other getInst] getName]]
+            }
+        }
+    }
+    return $far
+}
+
 extract_for_timing $platform/rcx_patterns.rules
 set drivers [slow_clock_drivers]
 puts "ECO: [llength $drivers] clock drivers to upsize"
+set far_pins [far_clock_pins]
+puts "ECO: [llength $far_pins] far clock pins to buffer"
 
-if {[llength $drivers]} {
+if {[llength $drivers] || [llength $far_pins]} {
     remove_fillers
     global_route -start_incremental
 
@@ -64,6 +98,24 @@ if {[llength $drivers]} {
         replace_cell [$driver getName] [dict get $upsize $master]
         $driver setPlacementStatus PLACED
         lappend touched $driver
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach entry $far_pins {
+        lassign $entry name pin_x pin_y
+        set net_before [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $name] \
+            -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+            -buffer_name far_clock_buffer -net_name far_clock
+        foreach net [list $net_before [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]] {
+            $net setSigType CLOCK
+            foreach term [$net getITerms] {
+                set cell [$term getInst]
+                if {[string match far_clock_buffer* [$cell getName]] && [lsearch -exact $touched $cell] < 0} {
+                    $cell setPlacementStatus PLACED
+                    lappend touched $cell
+                }
+            }
+        }
     }
     detailed_placement
     foreach inst $locked {
@@ -91,6 +143,7 @@ if {[llength $drivers]} {
 extract_for_timing $platform/rcx_patterns.rules
 set left [slow_clock_drivers]
 puts "ECO: [llength $left] clock drivers still over $slew_aim ns at the typical corner"
+puts "ECO: [llength [far_clock_pins]] far clock pins still over $far_aim ns"
 puts "Antennas: [check_antennas -report_file $build/eco_antennas.rpt] nets"
 puts "Wiring: [check_routed_wiring] faults"
 drt::check_drc -output_file $build/eco_check_drc.rpt

@@ -14,3 +14,6 @@ date,stage,record,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-25,route and sign-off (clock tree on true leaves; dab47a4),2026-12-25-second-signoff.rst,0.997,0,0.137,,0,
 2026-12-25,route ECO and sign-off (clock gating; 842b2f8),2026-12-25-second-signoff.rst,0.921,0,0.066,,0,
 2026-12-25,whole sign-off (fill width; e728c78),2026-12-25-whole-signoff.rst,0.921,0,0.066,,0,
+2026-12-25,route (core resized to 52%; 59aec55),2026-12-25-resize.rst,1.003,0,0.095,958,0,1537400
+2026-12-25,route (long clock nets buffered; 4da6c08),2026-12-25-resize.rst,1.048,0,0.131,912,0,1556000
+2026-12-25,route (street TopMetal1 pairs and 8 um TopMetal1 straps; 1380c25),2026-12-25-ir-hot-spots.rst,,,,825,54,
