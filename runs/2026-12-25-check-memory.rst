@@ -152,3 +152,25 @@ and the rest) share one folder, so they are measured as one. Figures are RSS
 and so count shared library pages in every process; the proportional sums
 (PSS) were at most 0.25 GB lower. Memory of other work on the machine is not
 in any figure.
+
+In the whole run of 13a3e96
+---------------------------
+
+The next whole run (``2026-12-25-closure-signoff.rst``) ran at ``-j 6`` with
+the sampler beside it, and Magic passed LVS in it (26 of 26, 4,860 s into the
+run). The largest sums by check were timing 5.53 GB, the front-end DRC part
+5.24 GB, routing 5.02 GB and the back-end part 4.13 GB; Magic held 1.79 GB.
+The peak of the sum over the run's tools was 10.12 GB. The sign-off
+command's own process is not in that sum, because it names its folder by a
+path through the ``build`` link, which the sampler does not follow; read
+from its status every 10 s, its high-water mark was 12.3 GB, against 4.65 GB
+in the LVS run alone, since it holds every check's results. The least free
+memory (MemAvailable) was 10.27 GB, with the extra-rule DRC below beside it.
+
+The extra-rule DRC ran by hand beside that run (``--only drc -j 3`` with
+``extra_rules = true``, on the layout of bd255c3), with the sampler on its
+own folder. Its parts peaked at 5.97 GB (``extra0``, flat, one thread),
+5.43 GB (``extra5``), 4.48 GB (``extra3``), 4.37 GB (``extra4``), 4.06 GB
+(``extra2``) and 2.77 GB (``extra1``), and the sum at 17.86 GB. Both runs side
+by side therefore fit the machine with room, and a whole run with the extra
+rules at ``-j 6`` would need at most about 30 GB.
