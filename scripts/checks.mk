@@ -23,7 +23,7 @@ BLOCK_CYCLES = 1064960
 IDLE_FROM_NS = 100000
 IDLE_TO_NS = 968000
 
-OWN_CHECKS = utilization signal-layers tm2-spacing idle-ratio power-classes ir-maps four-state scan-shift
+OWN_CHECKS = utilization signal-layers tm2-spacing idle-ratio power-classes ir-maps ir-spots four-state scan-shift
 
 .PHONY: own-checks own-checks-bad-inputs signoff bench-netlist mbist-fault $(OWN_CHECKS)
 
@@ -117,6 +117,9 @@ ir-maps:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/ir_maps.py --ir-dir $(IR_DIR) --nets VDD VSS --prefix $(IR_MAP_PREFIX) \
 	    --out $(CHECKS_DIR)/ir_maps.txt
+
+ir-spots:
+	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/ir_spots.py --ir-dir $(IR_DIR) --nets VDD VSS --power $(IR_POWER) --def $(CHECK_DEF) \
 	    --netlist $(CHECK_NETLIST) $(foreach lib,$(IR_LIBS),--lib $(lib)) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
 	    --out $(CHECKS_DIR)/ir_spots.txt
