@@ -11,8 +11,7 @@ from the chip. The registers and the SPI protocol are in the interface
 specification (``doc/interface.rst``), and the design itself in the
 specification (``doc/specification.rst``).
 
-Each figure names its source. Figures marked *final chip* are filled in from
-the run of the final layout when the release is made.
+Each figure names its source.
 
 
 Hand-off views
@@ -239,9 +238,9 @@ Chain  Flops   Shift cycles  Note
 ====== ======= ============= ========================================
 
 The lengths are those of ``build/layout/scan_chains.txt`` of the routed chip
-of commit e728c78, where ``tools/scan_shift.sh`` shifted 256 bits through each
-chain with none wrong. A full load of 3,442 cycles takes 137.7 us at 25 MHz.
-*Final chip:* the lengths are read again from that build's chain file.
+of commit 13a3e96 (the same as at e728c78), where ``tools/scan_shift.sh``
+shifted 256 bits through each chain with none wrong. A full load of 3,442
+cycles takes 137.7 us at 25 MHz.
 
 Memory BIST
 -----------
@@ -268,24 +267,28 @@ BIST.
 Power
 =====
 
-The figures below are filled in from the final chip's run. Cell power is
-taken with the extracted parasitics of the final layout at the typical
-corner, in the functional mode, from the switching activity of the
-testbench runs named in the table.
+The figures below come from the whole sign-off run of commit 13a3e96
+(``runs/2026-12-25-closure-signoff.rst``). Cell power is taken with the
+extracted parasitics of the final layout at the typical corner, in the
+functional mode, from the switching activity of the testbench runs named in
+the table.
 
 =============================================== ================== =========================================
 Figure                                          Value              Source
 =============================================== ================== =========================================
-core cell power at full load (four channels     *final chip*       ``make idle-ratio``,
+core cell power at full load (four channels     20.97 mW           ``make idle-ratio``,
 at 450 kbaud, ``test=workload``)                                   ``build/checks/idle_ratio.txt``
-core cell power in idle (carrier sense,         *final chip*       as above
+core cell power in idle (carrier sense,         2.55 mW            as above
 ``test=idle``)
-idle over full load (limit 15%)                 *final chip*       as above
-pad power at full load                          *final chip*       as above, ``pads (out)`` row
-power over the virus window (``test=virus``)    *final chip*       sign-off power check, ``report.json``
-static drop on VDD (limit 21.6 mV)              *final chip*       sign-off ir check, maps in ``doc/images``
-static drop on VSS (limit 21.6 mV)              *final chip*       as above
+idle over full load (limit 15%)                 12.2%              as above
+pad power at full load                          0.18 mW            as above, ``pads (out)`` row
+power over the virus window (``test=virus``)    71.4 mW            sign-off power check, ``report.json``
+static drop on VDD (limit 21.6 mV)              4.31 mV            sign-off ir check, maps in ``doc/images``
+static drop on VSS (limit 21.6 mV)              3.41 mV            as above
 =============================================== ================== =========================================
+
+Power by class (sequential, combinational, clock network) for idle, full
+load and the virus window is written by ``make power-classes``.
 
 The virus window runs from the last soft bit of four blocks that end
 together to the fourth payload, with SPI reading the frame buffer
@@ -314,5 +317,6 @@ Known limits of this release
 * In test mode the ADC capture's gated registers take their clock and their
   reset from ``clk`` through muxes, so event-driven simulators may race
   there. The functional mode is not affected.
-* Sign-off status of the final chip: *final chip*, from its whole sign-off
-  run and ``signoff/pending``.
+* The chip is not signed off yet. Its whole sign-off run (commit 13a3e96)
+  passed every check of the design and failed two checks of the project's
+  own views and faults, which are mended since; the README gives the status.

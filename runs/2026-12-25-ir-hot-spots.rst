@@ -163,3 +163,44 @@ window for the standard cells, of which the clock network is 0.82, 3.86 and
 10.49 mW. The estimate leaves out much of the clock wiring, so these figures
 are lower than extracted ones would be and do not compare with the table
 above.
+
+On the final chip
+-----------------
+
+The final chip carries two of the measures: the street pairs of TopMetal1
+(``STREET_TM1_STRAPS``, 28 pairs from x 639.9 um) and 16 um TopMetal2 straps.
+The 8 um TopMetal1 straps were routed once and left 54 router DRC violations
+on VDD (TopVia1 cut spacing and cut short, two metal spacing), all in the
+strap at x 1,158 um, where its 10-cut via stacks pass the halos of channel
+buffers 0 to 3 and the Metal1 rails end under the strap. That measure stays an
+option at 4 um. Global routing overflowed less with the street pairs (822
+tracks on 396 edges, against 912 on 407 before them), all of it within the
+real tracks.
+
+Sign-off's own analysis of both layouts, each over the virus window:
+
+====================  ===========================  ===========================
+Figure                before (4da6c08)             after (13a3e96)
+====================  ===========================  ===========================
+VDD worst drop        4.48 mV at (942, 1323) um    4.31 mV at (1462, 1270) um
+VSS worst drop        3.87 mV at (1489, 1788) um   3.41 mV at (462, 1818) um
+power, virus window   71.22 mW                     71.4 mW
+setup, hold           +1.048, +0.131 ns            +1.192, +0.115 ns
+====================  ===========================  ===========================
+
+The before figures come from ``signoff run --only ir,power`` and ``--only
+slack,electrical,clocks`` on the layout of 4da6c08, the after figures from the
+whole run of 13a3e96 (``2026-12-25-closure-signoff.rst``). The four maps in
+``doc/images`` (``ir_vdd_before_hot_spots.png`` and the rest) now show these
+two layouts, each on a scale to its own worst drop; they replace the maps of
+the first sign-off. ``make signoff`` redraws the after maps.
+
+The VSS drop fell by 0.46 mV (12%), and its worst spot moved out of the street
+to demodulator 0's datapath on the west side (3.41, 3.32, 3.27, 3.27 and
+3.27 mV, all between x 460 and 630 um), 28 um from the nearest TopMetal1
+strap. VDD fell by only 0.17 mV (4%). Its five worst spots now lie within
+0.01 mV of each other (4.30 to 4.31 mV) across the street, at SISO unit 5,
+the lane's turn-in and store, the decoder's root clock gate and demodulator
+3's datapath, each within 14 um of a TopMetal1 strap. That flat top is the
+drop of the mesh and the pad ring as a whole, which the street measures do not
+reach, as the estimate above foresaw.
