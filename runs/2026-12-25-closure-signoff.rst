@@ -130,7 +130,13 @@ What was not run
 The kit's extra DRC rules are off in routine whole runs. They ran once, by
 hand, with ``--only drc`` and a copy of the configuration with
 ``extra_rules = true``, on the layout of commit bd255c3, which is this chip
-without the one ECO buffer. It had not ended when this record was written;
-its parts ``extra1`` to ``extra5`` and the main parts had finished.
+without the one ECO buffer and its reroute. It passed, 3 of 3 items, in
+10,278 s, with 0 markers in the six extra parts and the four main parts; the
+979 Pad.fR markers at the bond pads were not counted, as in every run::
+
+    PASS  drc          3 of 3 items passed, 10278 s
+      note: not counted: 979 markers inside black boxes, where a bond pad meets its I/O cell
+
+The extra rules have not run on the final GDS itself.
 
 The release run has not been made.
