@@ -10,9 +10,10 @@ ECO, to one whole sign-off run.
 of commit 13a3e96, with ``build`` an empty folder and an empty ``HOME``. The
 job count follows the memory measured by check
 (``2026-12-25-check-memory.rst``). The flow took about 12 minutes (fill
-245 s), the sign-off command 6,445 s. The own checks ran twice on the same build:
-by ``make own-checks`` beside the run's last checks, and after it inside
-``make signoff``.
+245 s), the sign-off command 6,445 s, and the whole make 8,803 s. The own checks ran
+twice on the same build, by ``make own-checks`` beside the run's last checks
+and after it inside ``make signoff``; every one passed both times, with the
+same figures.
 
 Runs before it
 --------------
