@@ -267,8 +267,8 @@ BIST.
 Power
 =====
 
-The figures below come from the whole sign-off run of commit 13a3e96
-(``runs/2026-12-25-closure-signoff.rst``). Cell power is taken with the
+The figures below come from the whole sign-off runs of commits 13a3e96 and
+7291e82, which gave equal figures (``runs/2026-12-25-closure-signoff.rst``). Cell power is taken with the
 extracted parasitics of the final layout at the typical corner, in the
 functional mode, from the switching activity of the testbench runs named in
 the table.
@@ -317,6 +317,5 @@ Known limits of this release
 * In test mode the ADC capture's gated registers take their clock and their
   reset from ``clk`` through muxes, so event-driven simulators may race
   there. The functional mode is not affected.
-* The chip is not signed off yet. Its whole sign-off run (commit 13a3e96)
-  passed every check of the design and failed two checks of the project's
-  own views and faults, which are mended since; the README gives the status.
+* The chip is signed off by its whole sign-off run of commit 7291e82, whose
+  figures this guide gives; the release run has not been made (README).

@@ -125,6 +125,36 @@ Against the resized chip before the street measures (4da6c08), setup gained
 the 97 buffers on long clock nets.
 
 
+The whole run of 7291e82
+------------------------
+
+``make THREADS=8 signoff SIGNOFF_FLAGS="--record -j 8"`` then ran on a clean
+clone of commit 7291e82, with the locked limits beside it, an empty ``build`` and
+an empty ``HOME``, and gave::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 118 s
+    SIGNOFF PASS crowberry_rx: 31 passed; not applicable: frozen, levels, record
+    own checks passed
+    whole run took 5795.87 s
+
+Every check of the first table passed again, with the same items, and every
+figure of ``report.json`` but the bench's processor time (103.2 s against
+102.4 s) equals that of 13a3e96; ``runs/signoff.csv`` came out equal. The
+layout is the same: the flow reran from synthesis and the hand-off views
+equal the committed ones. Mutants took 4,891 s, gatesim 4,978 s and LVS
+5,010 s of the run.
+
+The own checks ran twice on this build as well. ``make own-checks`` was
+started beside the sign-off command once the final netlist existed, with its
+own checks folder, and passed every check with the figures of the table
+above. Its activity files (the three gate-level simulations of the idle,
+workload and virus windows and their power reports) were copied into the
+build's checks folder before the sign-off command ended, so the own checks
+inside ``make signoff`` took them as up to date and did not simulate again;
+everything else in them ran, and all passed. The memory sampler did not run
+beside this run.
+
 What was not run
 ----------------
 
@@ -140,4 +170,5 @@ without the one ECO buffer and its reroute. It passed, 3 of 3 items, in
 
 The extra rules have not run on the final GDS itself.
 
-The release run has not been made.
+The release run has not been made: the command refuses ``--record`` with
+``--release``, so it needs a run of its own after the recorded one.

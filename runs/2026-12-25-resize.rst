@@ -64,7 +64,7 @@ clock drivers upsized by the routed ECO        1            0
 =============================================  ===========  ===========
 
 Once routed and extracted, the worst gate CLK pin reads 0.094 ns and the worst
-register or macro pin 0.097 ns at typical (helper diagnostics on the routed
+register or macro pin 0.097 ns at typical (a diagnostic script on the routed
 database, not sign-off). Sign-off's clock-pin slew at typical reads 94.9 ps.
 
 Sign-off on the routed chips
@@ -73,21 +73,21 @@ Sign-off on the routed chips
 ``signoff run --only slack,electrical,clocks`` on three routed chips: e728c78
 (whole run), the resized chip before the clock-net change (59aec55) and after
 it (4da6c08). Worst slack by class, at the worst corner of the three modes, in
-ns:
+ns (the port skew is held to at most 3 ns):
 
-======================  =========  =========  =========
-Item                    e728c78    resized    resized,
-                                              clock nets
-======================  =========  =========  =========
-setup (func, slow)      +0.921     +1.003     +1.048
-setup (shift, slow)     +3.351     +3.419     +3.385
-hold (every mode, fast) +0.066     +0.095     +0.131
-output setup (slow)     +2.07      +2.28      +2.24
-recovery (slow)         +1.65      +2.09      +1.17
-removal (fast)          +0.138     +0.272     +0.225
-clock-pin slew, typ     94.1 ps    97.4 ps    94.9 ps
-spi_sck port skew, slow 0.288      0.350      0.438 (at most 3)
-======================  =========  =========  =========
+========================  =========  =========  ==========
+Item                      e728c78    resized    resized,
+                                                clock nets
+========================  =========  =========  ==========
+setup (func, slow)        +0.921     +1.003     +1.048
+setup (shift, slow)       +3.351     +3.419     +3.385
+hold (every mode, fast)   +0.066     +0.095     +0.131
+output setup (slow)       +2.07      +2.28      +2.24
+recovery (slow)           +1.65      +2.09      +1.17
+removal (fast)            +0.138     +0.272     +0.225
+clock-pin slew, typ (ps)  94.1       97.4       94.9
+spi_sck port skew, slow   0.288      0.350      0.438
+========================  =========  =========  ==========
 
 The shorter wires of the smaller core gained setup, hold and recovery. The
 output slack gained from the 8 pF board load. The clock-net buffers cost
