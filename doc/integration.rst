@@ -44,6 +44,9 @@ The Liberty models describe the functional mode. The test pins have no arcs
 in them, because the functional constraints hold ``test_mode``, ``scan_en``
 and ``scan_in`` at 0.
 
+The GDS is written without time stamps, so a rebuild of the same layout gives
+the same file and the same checksum.
+
 
 Pad ring
 ========

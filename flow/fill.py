@@ -190,5 +190,8 @@ for name in names:
     area = sum(polygon.area() for polygon in polygons) * dbu * dbu
     print(f"fill: {name} {len(polygons)} pieces, {area / 1e6:.3f} mm2 ({100 * area / die_area:.1f}% of the die)")
 
-layout.write(args.output)
+# Written without time stamps, so that the same layout gives the same file and checksum
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.output, options)
 print(f"fill: {args.output} in {time.time() - started:.0f} s")

@@ -74,5 +74,8 @@ for cell in list(layout.top_cells()):
 if len(layout.top_cells()) != 1:
     sys.exit(f"gds: {len(layout.top_cells())} top cells")
 
-layout.write(args.output)
+# Written without time stamps, so that the same layout gives the same file and checksum
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.output, options)
 print(f"gds: {args.output}, {layout.cells()} cells, die {top.dbbox()}")
