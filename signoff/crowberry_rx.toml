@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 # DRC decks
-# Routine whole runs leave out the kit's extra rules, as a release of this size does: their flat,
-# single-thread part takes about four hours on this chip. They passed with 0 counted markers on the
-# routed chip of e728c78 and run once more, by hand with this key set to true, on a candidate.
+# Whole runs leave out the kit's extra rules: their flat, single-thread part takes about three hours
+# on this chip. They run by hand, with --only drc and a copy of this file with the key set to true,
+# on the GDS of a candidate or release beside its whole run; the run record says on which GDS.
 [decks]
 extra_rules = false
 
