@@ -271,7 +271,7 @@ says = "holds no voltages"
 name = "open_datapath_gates"
 build = "python3 tests/faults/open_clock_gates.py build/final/crowberry_rx.v u_core.u_demod_0.u_datapath_gate.u_cell u_core.u_demod_1.u_datapath_gate.u_cell u_core.u_demod_2.u_datapath_gate.u_cell u_core.u_demod_3.u_datapath_gate.u_cell"
 command = "make idle-ratio"
-says = "against the specification's 15%"
+says = "idle_ratio: FAIL"
 needs = ["build/final/crowberry_rx.v", "build/final/crowberry_rx.def", "build/views/crowberry_rx_typ.spef"]
 release = true
 
