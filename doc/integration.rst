@@ -270,8 +270,9 @@ BIST.
 Power
 =====
 
-The figures below come from the whole sign-off runs of commits 13a3e96 and
-7291e82, which gave equal figures (``runs/2026-12-25-closure-signoff.rst``). Cell power is taken with the
+The figures below come from the release run of release 1.0, commit dc99fbd
+(``runs/2026-12-26-release-1.0.rst``), whose figures equal those of the
+whole runs of 13a3e96 and 7291e82. Cell power is taken with the
 extracted parasitics of the final layout at the typical corner, in the
 functional mode, from the switching activity of the testbench runs named in
 the table.
@@ -291,7 +292,24 @@ static drop on VSS (limit 21.6 mV)              3.41 mV            as above
 =============================================== ================== =========================================
 
 Power by class (sequential, combinational, clock network) for idle, full
-load and the virus window is written by ``make power-classes``.
+load and the virus window, from ``make power-classes`` in the same run
+(``build/checks/power_classes.txt``), in mW:
+
+=============================== ========= ========= ==========
+Class                           idle      full load virus
+=============================== ========= ========= ==========
+sequential                      0.728     12.903    46.382
+combinational                   0.129     1.964     6.928
+clock network                   1.698     6.102     15.974
+standard cells in all           2.555     20.969    69.284
+macros (11 SRAMs)               0.003     0.034     3.064
+pads                            0.132     0.175     0.361
+=============================== ========= ========= ==========
+
+The clock network holds the 54 clock gates and the 2,812 clock buffers and
+muxes. This script's virus figure (72.7 mW with macros and pads) comes from
+the project's simulation of the final netlist; the sign-off command's 71.4 mW
+comes from its own simulation of the final netlist over the same window.
 
 The virus window runs from the last soft bit of four blocks that end
 together to the fourth payload, with SPI reading the frame buffer
@@ -320,5 +338,5 @@ Known limits of this release
 * In test mode the ADC capture's gated registers take their clock and their
   reset from ``clk`` through muxes, so event-driven simulators may race
   there. The functional mode is not affected.
-* The chip is signed off by its whole sign-off run of commit 7291e82, whose
-  figures this guide gives; the release run has not been made (README).
+* The release run covers the kit's main DRC rules; the extra rules ran
+  beside it on the same GDS (``runs/2026-12-26-release-1.0.rst``).

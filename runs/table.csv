@@ -19,3 +19,4 @@ date,stage,record,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-25,route (street TopMetal1 pairs and 8 um TopMetal1 straps; 1380c25),2026-12-25-ir-hot-spots.rst,,,,825,54,
 2026-12-25,whole sign-off (resized chip, street measures, far-pin ECO; 13a3e96),2026-12-25-closure-signoff.rst,1.192,0,0.115,822,0,1549900
 2026-12-25,whole sign-off PASS (views and faults mended; 7291e82),2026-12-25-closure-signoff.rst,1.192,0,0.115,822,0,1549900
+2026-12-26,release 1.0 run (dc99fbd),2026-12-26-release-1.0.rst,1.192,0,0.115,822,0,1549900
