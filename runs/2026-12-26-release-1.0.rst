@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of crowberry-rx is commit dc99fbd, tagged ``v1.0``. This record
+Release 1.0 of crowberry-rx is commit dc99fbd. A tag is made at hand-off
+and is not part of the repository. This record
 gives its release run, the own checks on the same build, the extra DRC rules
 on its GDS, memory BIST with a broken macro on its netlist, and the checksums
 of the hand-off views.
