@@ -622,8 +622,10 @@ Test
 Scan
 ----
 
-Four balanced chains (``scan_in[3:0]`` to ``scan_out[3:0]``) cover every flop,
-about 2,050 flops a chain, and are stitched by placement in the layout. The RTL
+Four balanced chains (``scan_in[3:0]`` to ``scan_out[3:0]``) cover every flop
+and are stitched by placement in the layout. In the routed chip of commit
+dc99fbd, chains 0 to 3 hold 3,441, 3,442, 3,441 and 3,442 flops
+(``build/layout/scan_chains.txt``). The RTL
 ties ``scan_out`` low and leaves ``scan_in`` unread. ``test_mode`` makes each
 ``reset_sync`` output follow the ``rst_n`` pin and selects ``clk`` for the ADC
 and SPI domains. Shift runs at 25 MHz.
