@@ -50,7 +50,8 @@ bench          pass      8 runs, 13 items
 coverage       pass      100% of lines, 99.86% of branches
 mutants        pass      27 of 30 and 16 of 20 (bars 26 and 14)
 gatesim        pass      16 of 16, both netlists, four starts each
-equiv, rtl     pass
+equiv, rtl     pass      equiv 13,778 of 13,778 registers, rtl 82 of
+                         43,862 points on random cycles
 crossings      pass      13 of 13
 slack          pass      57 of 57: setup +1.192 ns (func, slow), hold
                          +0.115 ns (shift, fast)
@@ -76,6 +77,16 @@ record         pass      20 of 20
 frozen,        n/a       the configuration freezes nothing; no hardened
 levels                   block
 =============  ========  ====================================================
+
+The rtl check's 82 points on random cycles are next states of the
+demodulators' registered products and sync-word mismatch counts (README,
+Known weaknesses). After the release run, ``make -o build/layout/place.v
+THREADS=8 EQUIV_THREADS=4 equivalence`` on a copy of its build proved the
+placed netlist equal to the RTL with no open point in 21 s. It rebuilt
+nothing, since ``-o`` and the release run's thread count keep the layout
+stages as built. With ``EQUIV_NETLIST=build/final/crowberry_rx.v`` (and
+``-o`` on that file) the same job passed in 20 s on the final netlist, which
+is the hand-off netlist without its header line.
 
 Own checks on the same build, inside the same ``make signoff``:
 
