@@ -25,7 +25,7 @@ IDLE_TO_NS = 968000
 
 OWN_CHECKS = utilization signal-layers tm2-spacing idle-ratio power-classes ir-maps ir-spots four-state scan-shift
 
-.PHONY: own-checks own-checks-bad-inputs signoff bench-netlist mbist-fault $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad-inputs signoff bench-netlist mbist-fault clock-power $(OWN_CHECKS)
 
 # Every own check runs even after one has failed, so each is started as a make of its own.
 checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -108,6 +108,25 @@ power-classes: $(foreach run,$(ACTIVITY_RUNS),$(ACTIVITY_DIR)/$(run)_power.log)
 	    --window "virus: test=virus, from FIGURE virus_start_ns to FIGURE virus_end_ns of the run on the RTL" \
 	    --out $(CHECKS_DIR)/power_classes.txt
 
+# Idle clock power by part of the clock tree, a report
+# The idle power log is made only where it is missing, so the report can read a finished build and
+# never writes into it. The script fails where its parts miss a cell of the Clock group.
+CLOCK_NETWORK = $(CHECKS_DIR)/clock_network.txt
+clock_power_inputs = --power $(ACTIVITY_DIR)/idle_power.log --def $(POWER_DEF) --netlist $(CHECK_NETLIST) \
+	$(foreach lib,$(POWER_LIBS),--lib $(lib)) --chain "demodulator 2 datapath=u_core.u_demod_2.u_datapath." \
+	--chain "core reset synchronizer=u_core.u_core_reset_sync."
+
+clock-power: $(if $(wildcard $(ACTIVITY_DIR)/idle_power.log),,$(ACTIVITY_DIR)/idle_power.log)
+	@mkdir -p $(CHECKS_DIR)
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(ACTIVITY_DIR)/idle_pins.saif \
+	    POWER_SCOPE=activity_top/bench/dut openroad -threads $(THREADS) -exit -no_init scripts/clock_power.tcl \
+	    > $(CLOCK_NETWORK) 2>&1 || { tail -20 $(CLOCK_NETWORK); exit 1; }
+	$(PYTHON) scripts/clock_power.py --network $(CLOCK_NETWORK) $(clock_power_inputs) \
+	    --window "netlist $(CHECK_NETLIST), layout $(POWER_DEF)" \
+	    --window "parasitics extracted $(POWER_SPEF), typical corner, functional mode" \
+	    --window "idle: test=idle, $(IDLE_FROM_NS) to $(IDLE_TO_NS) ns (100,000 cycles in carrier sense)" \
+	    --out $(CHECKS_DIR)/clock_power.txt
+
 # IR maps of both rails from the sign-off command's analysis, on the limit's scale and on each
 # rail's own, and the five worst spots of each rail with the cells and grid there
 IR_POWER ?= $(SIGNOFF_DIR)/power/instances.tsv
@@ -174,6 +193,8 @@ own-checks-bad-inputs:
 	    $(foreach lib,$(POWER_LIBS),--lib $(lib))
 	! $(PYTHON) scripts/power_classes.py --run virus=$(ACTIVITY_DIR)/virus_power.log --netlist $(NETLIST) \
 	    $(foreach lib,$(POWER_LIBS),--lib $(lib))
+	sed '/^ *Internal/,$$d' $(ACTIVITY_DIR)/idle_power.log > $(BAD_DIR)/idle_groups_only_power.log
+	! $(PYTHON) scripts/clock_power.py --network $(CLOCK_NETWORK) $(subst $(ACTIVITY_DIR)/idle_power.log,$(BAD_DIR)/idle_groups_only_power.log,$(clock_power_inputs))
 	cp -r rtl $(BAD_DIR)/rtl
 	sed -i "s/      status <= '0;/      status <= 'x;/" $(BAD_DIR)/rtl/interrupt.sv
 	! RTL_DIR=$(BAD_DIR)/rtl tools/four_state.sh $(BAD_DIR)/four_state
