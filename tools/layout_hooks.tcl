@@ -1,8 +1,13 @@
 # Layout steps that use commands or options of laypnr's own, called by name from flow/
 
-# Clock tree: laypnr bounds skew and sink slew in the tree builder itself.
-proc build_clock_tree {cluster skew slew buffers} {
-    clock_tree_synthesis -sink_clustering_size $cluster -max_skew $skew -max_slew $slew -buf_list $buffers
+# Clock tree: laypnr bounds skew and sink slew in the tree builder itself. Given nets, it builds
+# trees on those alone and leaves the cells above them as they are.
+proc build_clock_tree {cluster skew slew buffers {nets {}}} {
+    set options {}
+    if {[llength $nets]} {
+        lappend options -clk_nets $nets
+    }
+    clock_tree_synthesis -sink_clustering_size $cluster -max_skew $skew -max_slew $slew -buf_list $buffers {*}$options
 }
 
 # Timing on extracted wires, for reports
