@@ -1,7 +1,7 @@
-# Clock trees for clk, adc_clk and spi_sck, then setup and hold repair in both modes
+# Clock trees below the clk trunk and for adc_clk and spi_sck, then setup and hold repair in both modes
 
 source flow/scenes.tcl
-open_scenes stitch
+open_scenes trunk
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,7 +43,64 @@ puts "Clock tree: [llength $macro_clocks] macro clock pins taken off their nets"
 # this cut the estimated clock power in idle by a tenth, most of it in the ungated trunk, and
 # left the skew lower.
 set clock_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-build_clock_tree 8 0.25 0.15 $clock_tree_buffers
+
+# Nets below the trunk
+# The clk trunk up to the root gates, the test clock muxes and the ungated flops stands already, so
+# the tree builder gets the nets behind every gate and mux, and behind any inverter on them.
+set tree_nets {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set output ""
+    if {$master eq "sg13g2_slgcp_1"} {
+        set output [$inst findITerm GCLK]
+    } elseif {[string match sg13g2_mux2_* $master]} {
+        foreach input {A0 A1} {
+            set net [[$inst findITerm $input] getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set output [$inst findITerm X]
+            }
+        }
+    }
+    if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend tree_nets [$output getNet]
+    }
+}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+    foreach term [[lindex $tree_nets $index] getITerms] {
+        if {![$term isInputSignal] || ![string match sg13g2_inv_* [[[$term getInst] getMaster] getName]]} continue
+        set net [[[$term getInst] findITerm Y] getNet]
+        if {$net ne "NULL" && [lsearch -exact $tree_nets $net] < 0} {
+            lappend tree_nets $net
+        }
+    }
+}
+
+# Gates below gates
+# A net that feeds another gate is built after the trees below that gate, so that the tree
+# builder balances its own registers against them.
+set parent_nets {}
+set child_nets {}
+foreach net $tree_nets {
+    set parent 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set parent 1
+        }
+    }
+    if {$parent} {
+        lappend parent_nets [$net getName]
+    } else {
+        lappend child_nets [$net getName]
+    }
+}
+puts "Clock tree: [llength $tree_nets] nets below the trunk and the clock muxes, [llength $parent_nets] of them above other gates"
+# Given nets, the builder takes the x16 buffer wherever a tree is large, whatever the list says,
+# which cost 1% of the core and a third more clock power below the decoder gates. It is barred while
+# the trees are built.
+set_dont_use sg13g2_buf_16
+build_clock_tree 8 0.25 0.15 $clock_tree_buffers $child_nets
+build_clock_tree 8 0.25 0.15 $clock_tree_buffers $parent_nets
+unset_dont_use sg13g2_buf_16
 
 # Macro clock pins back on the tree
 # Each pin goes on the nearest leaf of its own tree that has room for one more pin. A leaf is a net
@@ -185,6 +242,9 @@ for {set round 1} {$round <= 6} {incr round} {
         # A pad's edge is the pad's own, and a buffer on its short net into the core only adds
         # latency, which the SPI output timed at the pin pays in full.
         if {[[$cell getMaster] isBlock] || [string match PAD* [[$cell getMaster] getType]]} continue
+
+        # The trunk was sized in its own stage and is kept as built
+        if {[$cell isDoNotTouch] || [$net isDoNotTouch]} continue
         set round_worst [expr {max($round_worst, $worst)}]
         if {$worst <= $clock_slew_limit} continue
         set late 0
@@ -263,6 +323,276 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts [format "Clock tree: %d buffers on long clock nets, %d drivers made stronger, in %d rounds; worst clock-net input %.3f ns" \
     $split_buffers $resized_drivers $rounds $round_worst]
+
+# Clock buffer sizes
+# Given nets, the builder sizes the buffers of large trees up to the x8 cell, though the edges leave
+# room. Each buffer of the trees below the trunk steps down while every pin that it drives stays
+# within the slew limit at the slow corner; a step that breaks it is taken back.
+proc worst_load_slew {cell} {
+    set worst 0.0
+    foreach term [[[$cell findITerm X] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            set worst [expr {max($worst, [pin_slew $term])}]
+        }
+    }
+    return $worst
+}
+set smaller_size {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4}
+set larger_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+set tree_cells {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        lappend tree_cells $inst
+    }
+}
+set held {}
+set downsized 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set smaller {}
+    foreach cell $tree_cells {
+        set master [[$cell getMaster] getName]
+        if {![dict exists $smaller_size $master] || [dict exists $held [$cell getName]]} continue
+        if {[worst_load_slew $cell] < 0.8 * $clock_slew_limit} {
+            replace_cell [$cell getName] [dict get $smaller_size $master]
+            lappend smaller $cell
+        }
+    }
+    if {![llength $smaller]} break
+    estimate_parasitics -placement
+    set taken_back 0
+    foreach cell $smaller {
+        set over [expr {[worst_load_slew $cell] > $clock_slew_limit}]
+        foreach term [$cell getITerms] {
+            if {[$term isInputSignal] && [pin_slew $term] > $clock_slew_limit} {
+                set over 1
+            }
+        }
+        if {$over} {
+            replace_cell [$cell getName] [dict get $larger_size [[$cell getMaster] getName]]
+            dict set held [$cell getName] 1
+            incr taken_back
+        }
+    }
+    estimate_parasitics -placement
+    incr downsized [expr {[llength $smaller] - $taken_back}]
+}
+set restored 0
+foreach cell $tree_cells {
+    set master [[$cell getMaster] getName]
+    if {[dict exists $larger_size $master] && [worst_load_slew $cell] > $clock_slew_limit} {
+        replace_cell [$cell getName] [dict get $larger_size $master]
+        incr restored
+    }
+}
+estimate_parasitics -placement
+puts "Clock tree: $downsized steps down in the sizes of the trees' buffers, $restored taken back at the end"
+
+# Latency balance
+# The trunk reaches every root gate and ungated flop after about the same time, but the trees below
+# the gates differ by over a nanosecond, from a lone macro to the decoder. Each trunk sink whose
+# registers are clocked early gets a chain of small buffers, behind its gate where it has one, so
+# that the chain runs only while the gate is open. The test clock muxes, whose domains meet clk
+# only in test mode, stay as they are.
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[regexp {^clock_(tap|spine|branch)} [$net getName]]} {
+        lappend trunk_nets $net
+    }
+}
+proc registers_below {term} {
+    set registers {}
+    set pending [list $term]
+    while {[llength $pending]} {
+        set term [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set cell [$term getInst]
+        set master [$cell getMaster]
+        if {[$master isBlock] || ([$master isSequential] && [$master getName] ne "sg13g2_slgcp_1")} {
+            lappend registers [list $term [$master isBlock]]
+            continue
+        }
+        foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend pending $load
+                }
+            }
+        }
+    }
+    return $registers
+}
+proc term_name {term} {
+    return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+proc latest_arrival {registers} {
+    set latest 0.0
+    foreach entry $registers {
+        set latest [expr {max($latest, [get_property [get_pins [term_name [lindex $entry 0]]] arrival_max_rise])}]
+    }
+    return $latest
+}
+
+set balanced {}
+foreach net $trunk_nets {
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        if {[string match sg13g2_mux2_* [[[$term getInst] getMaster] getName]]} continue
+
+        # A tap of ungated flops alone is delayed as a whole, ahead of its buffer
+        if {[[$term getInst] isDoNotTouch]} {
+            if {![string match clock_tap* [[$term getInst] getName]]} continue
+            set flops_only 1
+            foreach load [[[[$term getInst] findITerm X] getNet] getITerms] {
+                set master [[$load getInst] getMaster]
+                if {[$load isInputSignal] && (![$master isSequential] || [$master getName] eq "sg13g2_slgcp_1")} {
+                    set flops_only 0
+                }
+            }
+            if {!$flops_only} continue
+        }
+        set registers [registers_below $term]
+        set macro_only [expr {![llength [lsearch -all -index 1 $registers 0]]}]
+        lappend balanced [list $term $registers $macro_only]
+    }
+}
+
+# Trunk stops above a pin, nearest first
+proc stops_above {term} {
+    set stops {}
+    set net [$term getNet]
+    while {1} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        if {[regexp {^clock_(tap|spine|branch)} [$driver getName]]} {
+            lappend stops [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $stops
+}
+
+proc insert_delay {term location} {
+    set cell [$term getInst]
+    set net [$term getNet]
+    set kept [list [$cell isDoNotTouch] [$net isDoNotTouch]]
+    $cell setDoNotTouch 0
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list [term_name $term]] -location $location \
+        -buffer_name clock_delay -net_name clock_delay
+    $cell setDoNotTouch [lindex $kept 0]
+    $net setDoNotTouch [lindex $kept 1]
+}
+
+# Rounds
+# Each round reads every sink's latest register, then adds one buffer wherever a sink is short.
+# Where every sink behind a trunk stop is short and ungated flops are among them, the buffer goes
+# ahead of the highest such stop and serves them all. Gates are delayed behind themselves.
+set delay_buffers 0
+set tolerance 0.08
+
+# An SRAM holds its inputs for up to 0.4 ns after its clock at the fast corner, so macros are
+# clocked half a nanosecond ahead of the registers that feed them. Their inputs had 5 ns of setup
+# to spare, and their read data gains the same time.
+set macro_lead 0.5
+for {set round 1} {$round <= 40} {incr round} {
+    set arrivals {}
+    foreach entry $balanced {
+        lappend arrivals [latest_arrival [lindex $entry 1]]
+    }
+    if {$round == 1} {
+        set target [tcl::mathfunc::max {*}$arrivals]
+        foreach entry $balanced arrival $arrivals {
+            puts [format "Clock tree: %.3f ns at the registers of %s" $arrival [term_name [lindex $entry 0]]]
+        }
+    }
+
+    set short_of [dict create]
+    set ungated_below [dict create]
+    set sink_stops {}
+    set shorts {}
+    foreach entry $balanced arrival $arrivals {
+        lassign $entry term registers macro_only
+        set short [expr {$target - ($macro_only ? $macro_lead : 0.0) - $arrival}]
+        lappend shorts $short
+        set ungated [expr {[[[$term getInst] getMaster] getName] ne "sg13g2_slgcp_1"}]
+        set stops [stops_above $term]
+        lappend sink_stops $stops
+        foreach stop $stops {
+            if {![dict exists $short_of $stop] || $short < [dict get $short_of $stop]} {
+                dict set short_of $stop $short
+            }
+            if {$ungated} {
+                dict set ungated_below $stop 1
+            }
+        }
+    }
+    set padded {}
+    foreach stops $sink_stops {
+        set highest ""
+        foreach stop $stops {
+            if {[dict exists $ungated_below $stop] && [dict get $short_of $stop] > $tolerance} {
+                set highest $stop
+            }
+        }
+        if {$highest ne "" && [lsearch -exact $padded $highest] < 0} {
+            lappend padded $highest
+        }
+    }
+
+    set changes 0
+    foreach stop $padded {
+        set cell [$block findInst $stop]
+        lassign [$cell getLocation] x y
+        insert_delay [$cell findITerm A] [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr delay_buffers
+        incr changes
+    }
+    foreach entry $balanced short $shorts stops $sink_stops {
+        set term [lindex $entry 0]
+        if {$short <= $tolerance} continue
+        set shared 0
+        foreach stop $stops {
+            if {[lsearch -exact $padded $stop] >= 0} {
+                set shared 1
+            }
+        }
+        if {$shared} continue
+        set cell [$term getInst]
+        lassign [$cell getLocation] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        if {[[$cell getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set gated [[$cell findITerm GCLK] getNet]
+            set size [expr {[llength [$gated getITerms]] > 2 ? "sg13g2_buf_4" : "sg13g2_buf_1"}]
+            insert_buffer -buffer_cell $size -net [$gated getName] -location $location \
+                -buffer_name clock_delay -net_name clock_delay
+        } else {
+            insert_delay $term $location
+        }
+        incr delay_buffers
+        incr changes
+    }
+    if {!$changes} break
+    foreach net [$block getNets] {
+        if {[string match clock_delay* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+set earliest $target
+foreach entry $balanced {
+    set earliest [expr {min($earliest, [latest_arrival [lindex $entry 1]])}]
+}
+puts [format "Clock tree: %d trunk sinks balanced to %.3f ns at the slow corner with %d delay buffers, earliest %.3f ns" \
+    [llength $balanced] $target $delay_buffers $earliest]
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 report_scenes

@@ -48,7 +48,7 @@ endef
 
 MODES = func shift bist
 
-.PHONY: synth floorplan place checks congestion picture check-floorplan stitch cts grt route eco final gds views FORCE
+.PHONY: synth floorplan place checks congestion picture check-floorplan stitch trunk cts grt route eco final gds views FORCE
 
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(LAYOUT_DIR)/grid.odb
@@ -82,8 +82,10 @@ $(LAYOUT_DIR)/place.sha: $(LAYOUT_DIR)/grid.odb FORCE
 
 $(LAYOUT_DIR)/stitch.sha: $(LAYOUT_DIR)/place.odb FORCE
 	$(call stamp,$(LAYOUT_DIR)/place.def flow/settings.tcl flow/stitch.tcl constraints/shift.sdc constraints/board.sdc,)
-$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/stitch.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/stitch.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/cts.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/board.sdc,)
+$(LAYOUT_DIR)/trunk.sha: $(LAYOUT_DIR)/stitch.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/stitch.def flow/settings.tcl flow/trunk.tcl $(SDC) constraints/board.sdc,)
+$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/trunk.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/trunk.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/cts.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/board.sdc,)
 $(LAYOUT_DIR)/grt.sha: $(LAYOUT_DIR)/cts.odb FORCE
 	$(call stamp,$(LAYOUT_DIR)/cts.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/grt.tcl,)
 $(LAYOUT_DIR)/route.sha: $(LAYOUT_DIR)/grt.odb FORCE
@@ -137,6 +139,7 @@ FINAL_GDS = $(FINAL_DIR)/$(TOP).gds
 export FINAL_DIR VIEWS_DIR
 
 stitch: $(LAYOUT_DIR)/stitch.odb
+trunk: $(LAYOUT_DIR)/trunk.odb
 cts: $(LAYOUT_DIR)/cts.odb
 grt: $(LAYOUT_DIR)/grt.odb
 route: $(LAYOUT_DIR)/route.odb

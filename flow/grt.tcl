@@ -8,6 +8,11 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
+# Clock nets above the registers, the trunk first among them, go on Metal4 and Metal5. In the street
+# and the bands the grid leaves both free (its Metal5 straps lie over the SRAM strips alone), and
+# Metal5 has half the capacitance per micron of the layers below, so the trunk switches less.
+set_routing_layers -clock Metal4-Metal5
+
 # Layer capacity
 # Metal2 carries most pin access and crowds first, so it is held back hardest. These shares routed
 # IHP designs of this size in less than half the time of one flat share.
