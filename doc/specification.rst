@@ -459,6 +459,57 @@ In ``test_mode`` a ``clock_mux`` replaces each of the ``adc_clk`` and
 ``spi_sck`` roots by ``clk``. The muxed nets inside are ``adc_clk_int`` and
 ``spi_sck_int``.
 
+Clock trunk
+-----------
+
+Everything above the root gates of ``clk`` runs at 115.2 MHz whether the
+chip decodes or listens, so we plan that part by hand instead of letting the
+tree builder grow it. The trunk runs from the ``clk`` pad to the 39 root
+gates, the two test clock muxes and the 63 ``clk`` flops that have no gate.
+It is laid out from the floorplan:
+
+============== ==================================================================
+Part           Layout
+============== ==================================================================
+spine          a run at the pad's height along the street, from the core's east
+               edge to the westmost sink, on Metal5
+branches       runs up and down from spine stops to sinks more than 200 um from
+               the spine, on Metal4
+feeds          one run into the north band and one into the south band, each
+               through the gap of the bank row nearest the band's sinks, ending
+               in a spine of the band's own
+stops          x8 buffers at most 400 um apart
+taps           up to eight sinks within 120 um share a buffer, sized down while
+               every pin it drives stays within 150 ps at the slow corner
+============== ==================================================================
+
+The grid leaves Metal4 and Metal5 free in the street and the bands, since its
+Metal5 straps lie over the SRAM strips alone. Metal5 also has about half the
+capacitance per micron of Metal2 to Metal4, so global routing keeps every
+clock net above the registers, the trunk among them, on Metal4 and Metal5.
+The root gates stay at the centroids of their domains, where placement puts
+them, and the trunk comes to them. The decoder's gate, demodulator 3's gate
+and the stops that feed them therefore lie hundreds of microns apart instead
+of in one cluster by the pad.
+
+The tree builder then builds the trees below the gates and muxes, the trees
+of gates below other gates first, so that it balances each parent's own
+registers against them. These trees differ by over a nanosecond at the slow
+corner, from a lone macro to the decoder, so each trunk sink is delayed to
+the latest register of ``clk`` by a chain of x1 buffers. The chain goes
+behind the gate where there is one, so that it runs only while the gate is
+open. Where all sinks behind a trunk stop are early and ungated flops are
+among them, one chain ahead of that stop serves them all. An SRAM holds its
+inputs for up to 0.4 ns after its clock at the fast corner, so macros are
+clocked 0.5 ns ahead of the registers, which costs their inputs some of the
+5 ns of setup that they have to spare. The test clock muxes are not
+balanced, because their domains meet ``clk`` only in test mode, where hold
+repair at 25 MHz covers the scan paths.
+
+The repair of long clock nets that the first layouts needed stays in the
+flow as a check. It leaves the trunk alone and reports the nets below the
+gates that it still buffers.
+
 Crossings
 ---------
 
@@ -611,7 +662,8 @@ SPI are all busy. Over a whole run the decoder's share would vanish.
 
 The root gates would crowd into one spot by the clock pad, where the virus's
 densest current also flows. Each root gate is therefore placed at the centroid
-of its own domain, and its tree is built below it. Extra straps and via arrays
+of its own domain, the planned trunk of the clocking section reaches it there,
+and its tree is built below it. Extra straps and via arrays
 over the root buffers and the decoder street are a flow option, so that the IR
 maps before and after can both be rebuilt.
 
@@ -765,8 +817,8 @@ Metal1 to Metal5         signals
 The SRAMs block Metal1 to Metal4, which is why the grid crosses them on
 Metal5 and above. A TopMetal2 line wider than 5 um keeps 5 um from any
 neighbour that it runs beside for over 50 um (the kit's rule TM2.bR), and this
-holds for the ring and straps too. The clock tree root is on the east side by
-the ``clk`` pad.
+holds for the ring and straps too. The clock trunk enters the core on the east
+side by the ``clk`` pad.
 
 
 Rules settled here
