@@ -326,8 +326,9 @@ puts [format "Clock tree: %d buffers on long clock nets, %d drivers made stronge
 
 # Clock buffer sizes
 # Given nets, the builder sizes the buffers of large trees up to the x8 cell, though the edges leave
-# room. Each buffer of the trees below the trunk steps down while every pin that it drives stays
-# within the slew limit at the slow corner; a step that breaks it is taken back.
+# room. Each buffer of the trees below the trunk, and each one that the long nets took, steps down
+# while every pin that it drives stays within the slew limit at the slow corner; a step that breaks
+# it is taken back.
 proc worst_load_slew {cell} {
     set worst 0.0
     foreach term [[[$cell findITerm X] getNet] getITerms] {
@@ -341,7 +342,7 @@ set smaller_size {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf
 set larger_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
 set tree_cells {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {[regexp {^(clkbuf_|clock_split)} [$inst getName]] && ![$inst isDoNotTouch]} {
         lappend tree_cells $inst
     }
 }
@@ -388,17 +389,14 @@ estimate_parasitics -placement
 puts "Clock tree: $downsized steps down in the sizes of the trees' buffers, $restored taken back at the end"
 
 # Latency balance
-# The trunk reaches every root gate and ungated flop after about the same time, but the trees below
-# the gates differ by over a nanosecond, from a lone macro to the decoder. Each trunk sink whose
-# registers are clocked early gets a chain of small buffers, behind its gate where it has one, so
-# that the chain runs only while the gate is open. The test clock muxes, whose domains meet clk
-# only in test mode, stay as they are.
-set trunk_nets {}
-foreach net [$block getNets] {
-    if {[regexp {^clock_(tap|spine|branch)} [$net getName]]} {
-        lappend trunk_nets $net
-    }
-}
+# The trunk reaches every root gate after about the same time, but the trees below the gates differ
+# by over a nanosecond, from a lone macro to the decoder. Each gate whose registers are clocked
+# early gets a chain of small buffers behind it, which runs only while the gate is open.
+# Ungated flops are left out: a chain ahead of one would run in idle too, while their paths
+# to later registers need hold buffers only on data that seldom changes. The energy detectors'
+# gates are left out for the same reason, since they stay open in carrier sense. The test clock
+# muxes, whose domains meet clk only in test mode, stay as they are.
+set open_in_idle {*u_energy_gate*}
 proc registers_below {term} {
     set registers {}
     set pending [list $term]
@@ -422,158 +420,50 @@ proc registers_below {term} {
     }
     return $registers
 }
-proc term_name {term} {
-    return "[[$term getInst] getName]/[[$term getMTerm] getName]"
-}
 proc latest_arrival {registers} {
     set latest 0.0
     foreach entry $registers {
-        set latest [expr {max($latest, [get_property [get_pins [term_name [lindex $entry 0]]] arrival_max_rise])}]
+        set pin [get_pins "[[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]"]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
     return $latest
 }
 
 set balanced {}
-foreach net $trunk_nets {
+foreach net [$block getNets] {
+    if {![regexp {^clock_(tap|spine|branch)} [$net getName]]} continue
     foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        if {[string match sg13g2_mux2_* [[[$term getInst] getMaster] getName]]} continue
-
-        # A tap of ungated flops alone is delayed as a whole, ahead of its buffer
-        if {[[$term getInst] isDoNotTouch]} {
-            if {![string match clock_tap* [[$term getInst] getName]]} continue
-            set flops_only 1
-            foreach load [[[[$term getInst] findITerm X] getNet] getITerms] {
-                set master [[$load getInst] getMaster]
-                if {[$load isInputSignal] && (![$master isSequential] || [$master getName] eq "sg13g2_slgcp_1")} {
-                    set flops_only 0
-                }
-            }
-            if {!$flops_only} continue
-        }
+        if {![$term isInputSignal] || [[[$term getInst] getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        if {[string match $open_in_idle [[$term getInst] getName]]} continue
         set registers [registers_below $term]
         set macro_only [expr {![llength [lsearch -all -index 1 $registers 0]]}]
-        lappend balanced [list $term $registers $macro_only]
+        lappend balanced [list [$term getInst] $registers $macro_only]
     }
 }
 
-# Trunk stops above a pin, nearest first
-proc stops_above {term} {
-    set stops {}
-    set net [$term getNet]
-    while {1} {
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-            }
-        }
-        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
-        if {[regexp {^clock_(tap|spine|branch)} [$driver getName]]} {
-            lappend stops [$driver getName]
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return $stops
-}
-
-proc insert_delay {term location} {
-    set cell [$term getInst]
-    set net [$term getNet]
-    set kept [list [$cell isDoNotTouch] [$net isDoNotTouch]]
-    $cell setDoNotTouch 0
-    $net setDoNotTouch 0
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list [term_name $term]] -location $location \
-        -buffer_name clock_delay -net_name clock_delay
-    $cell setDoNotTouch [lindex $kept 0]
-    $net setDoNotTouch [lindex $kept 1]
-}
-
-# Rounds
-# Each round reads every sink's latest register, then adds one buffer wherever a sink is short.
-# Where every sink behind a trunk stop is short and ungated flops are among them, the buffer goes
-# ahead of the highest such stop and serves them all. Gates are delayed behind themselves.
+# An SRAM holds its inputs for up to 1.06 ns after its clock at the slow corner and 0.4 ns at the
+# fast one, so macros are clocked a nanosecond ahead of the registers that feed them. Their
+# setup times are negative, and their read data gains the same time.
+set macro_lead 1.0
 set delay_buffers 0
 set tolerance 0.08
-
-# An SRAM holds its inputs for up to 0.4 ns after its clock at the fast corner, so macros are
-# clocked half a nanosecond ahead of the registers that feed them. Their inputs had 5 ns of setup
-# to spare, and their read data gains the same time.
-set macro_lead 0.5
 for {set round 1} {$round <= 40} {incr round} {
-    set arrivals {}
-    foreach entry $balanced {
-        lappend arrivals [latest_arrival [lindex $entry 1]]
-    }
+    set arrivals [lmap entry $balanced {latest_arrival [lindex $entry 1]}]
     if {$round == 1} {
         set target [tcl::mathfunc::max {*}$arrivals]
         foreach entry $balanced arrival $arrivals {
-            puts [format "Clock tree: %.3f ns at the registers of %s" $arrival [term_name [lindex $entry 0]]]
+            puts [format "Clock tree: %.3f ns at the registers of %s" $arrival [[lindex $entry 0] getName]]
         }
     }
-
-    set short_of [dict create]
-    set ungated_below [dict create]
-    set sink_stops {}
-    set shorts {}
-    foreach entry $balanced arrival $arrivals {
-        lassign $entry term registers macro_only
-        set short [expr {$target - ($macro_only ? $macro_lead : 0.0) - $arrival}]
-        lappend shorts $short
-        set ungated [expr {[[[$term getInst] getMaster] getName] ne "sg13g2_slgcp_1"}]
-        set stops [stops_above $term]
-        lappend sink_stops $stops
-        foreach stop $stops {
-            if {![dict exists $short_of $stop] || $short < [dict get $short_of $stop]} {
-                dict set short_of $stop $short
-            }
-            if {$ungated} {
-                dict set ungated_below $stop 1
-            }
-        }
-    }
-    set padded {}
-    foreach stops $sink_stops {
-        set highest ""
-        foreach stop $stops {
-            if {[dict exists $ungated_below $stop] && [dict get $short_of $stop] > $tolerance} {
-                set highest $stop
-            }
-        }
-        if {$highest ne "" && [lsearch -exact $padded $highest] < 0} {
-            lappend padded $highest
-        }
-    }
-
     set changes 0
-    foreach stop $padded {
-        set cell [$block findInst $stop]
-        lassign [$cell getLocation] x y
-        insert_delay [$cell findITerm A] [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        incr delay_buffers
-        incr changes
-    }
-    foreach entry $balanced short $shorts stops $sink_stops {
-        set term [lindex $entry 0]
-        if {$short <= $tolerance} continue
-        set shared 0
-        foreach stop $stops {
-            if {[lsearch -exact $padded $stop] >= 0} {
-                set shared 1
-            }
-        }
-        if {$shared} continue
-        set cell [$term getInst]
-        lassign [$cell getLocation] x y
-        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        if {[[$cell getMaster] getName] eq "sg13g2_slgcp_1"} {
-            set gated [[$cell findITerm GCLK] getNet]
-            set size [expr {[llength [$gated getITerms]] > 2 ? "sg13g2_buf_4" : "sg13g2_buf_1"}]
-            insert_buffer -buffer_cell $size -net [$gated getName] -location $location \
-                -buffer_name clock_delay -net_name clock_delay
-        } else {
-            insert_delay $term $location
-        }
+    foreach entry $balanced arrival $arrivals {
+        lassign $entry gate registers macro_only
+        if {$target - ($macro_only ? $macro_lead : 0.0) - $arrival <= $tolerance} continue
+        set gated [[$gate findITerm GCLK] getNet]
+        set size [expr {[llength [$gated getITerms]] > 2 ? "sg13g2_buf_4" : "sg13g2_buf_1"}]
+        lassign [$gate getLocation] x y
+        insert_buffer -buffer_cell $size -net [$gated getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_delay -net_name clock_delay
         incr delay_buffers
         incr changes
     }
@@ -587,22 +477,19 @@ for {set round 1} {$round <= 40} {incr round} {
 }
 detailed_placement
 estimate_parasitics -placement
-set earliest $target
-foreach entry $balanced {
-    set earliest [expr {min($earliest, [latest_arrival [lindex $entry 1]])}]
-}
-puts [format "Clock tree: %d trunk sinks balanced to %.3f ns at the slow corner with %d delay buffers, earliest %.3f ns" \
-    [llength $balanced] $target $delay_buffers $earliest]
+set arrivals [lmap entry $balanced {latest_arrival [lindex $entry 1]}]
+puts [format "Clock tree: %d root gates balanced to %.3f ns at the slow corner with %d delay buffers, earliest %.3f ns" \
+    [llength $balanced] $target $delay_buffers [tcl::mathfunc::min {*}$arrivals]]
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 report_scenes
 
 # Repair
-# Hold into the SRAMs needs margin at the fast corner, where the macros' own hold times grow, so
-# the whole design is repaired to 0.1 ns of hold slack.
+# The macros are clocked ahead of their registers, so their inputs keep hold without a margin of
+# their own. The 0.05 ns left covers the step from estimated to extracted wires.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 save_stage cts

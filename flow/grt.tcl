@@ -29,7 +29,7 @@ report_scenes
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_repaired.rpt
 

@@ -14,9 +14,9 @@ detailed_route -top_routing_layer Metal5 -output_drc $build/route_drc.rpt -verbo
 # Extraction adds the bond pads' metal to every pad net (about 1.6 pF), so the board driver gives
 # the inputs slow edges that placement did not see, and the paths from rst_n lose over a nanosecond.
 # The rules give nominal capacitance and sign-off times the slow corner with 12% more, hence the
-# setup margin of 0.15 ns.
+# setup margin of 0.15 ns. Hold keeps the 0.05 ns of the earlier stages.
 set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed $platform/rcx_patterns.rules 0.15 0.1 Metal5
+repair_routed $platform/rcx_patterns.rules 0.15 0.05 Metal5
 
 # Fill
 # Plain fill cells only: the kit's decap cells break rule M1.b beside some cells.

@@ -109,14 +109,13 @@ power-classes: $(foreach run,$(ACTIVITY_RUNS),$(ACTIVITY_DIR)/$(run)_power.log)
 	    --out $(CHECKS_DIR)/power_classes.txt
 
 # Idle clock power by part of the clock tree, a report
-# The idle power log is made only where it is missing, so the report can read a finished build and
-# never writes into it. The script fails where its parts miss a cell of the Clock group.
+# The script fails where its parts miss a cell of the Clock group.
 CLOCK_NETWORK = $(CHECKS_DIR)/clock_network.txt
 clock_power_inputs = --power $(ACTIVITY_DIR)/idle_power.log --def $(POWER_DEF) --netlist $(CHECK_NETLIST) \
 	$(foreach lib,$(POWER_LIBS),--lib $(lib)) --chain "demodulator 2 datapath=u_core.u_demod_2.u_datapath." \
 	--chain "core reset synchronizer=u_core.u_core_reset_sync."
 
-clock-power: $(if $(wildcard $(ACTIVITY_DIR)/idle_power.log),,$(ACTIVITY_DIR)/idle_power.log)
+clock-power: $(ACTIVITY_DIR)/idle_power.log
 	@mkdir -p $(CHECKS_DIR)
 	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(ACTIVITY_DIR)/idle_pins.saif \
 	    POWER_SCOPE=activity_top/bench/dut openroad -threads $(THREADS) -exit -no_init scripts/clock_power.tcl \
