@@ -20,7 +20,7 @@ set reach [expr {400 * $dbu}]
 set tap_radius [expr {60 * $dbu}]
 set fanout 8
 set mouth [expr {15 * $dbu}]
-set trunk_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set trunk_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set slew_limit 0.15
 
 # Clock pad and root net
@@ -520,6 +520,20 @@ for {set pass 1} {$pass <= 8} {incr pass} {
         estimate_parasitics -placement
     }
     puts "Trunk: sizing pass $pass, [llength $smaller] buffers smaller, $taken_back steps taken back"
+}
+
+# A stop that drives a long spine segment and branches besides can stay over the limit at the x8
+# size, and takes the x16 cell
+set stronger 0
+foreach cell $trunk_cells {
+    if {[dict get $size_of $cell] == 3 && [worst_load_slew $cell] > $slew_limit} {
+        replace_cell $cell sg13g2_buf_16
+        dict set size_of $cell 4
+        incr stronger
+    }
+}
+if {$stronger} {
+    estimate_parasitics -placement
 }
 
 # The trunk is kept as built by the tree builder and the repairs
