@@ -495,16 +495,21 @@ of in one cluster by the pad.
 The tree builder then builds the trees below the gates and muxes, the trees
 of gates below other gates first, so that it balances each parent's own
 registers against them. These trees differ by over a nanosecond at the slow
-corner, from a lone macro to the decoder, so each trunk sink is delayed to
-the latest register of ``clk`` by a chain of x1 buffers. The chain goes
-behind the gate where there is one, so that it runs only while the gate is
-open. Where all sinks behind a trunk stop are early and ungated flops are
-among them, one chain ahead of that stop serves them all. An SRAM holds its
-inputs for up to 0.4 ns after its clock at the fast corner, so macros are
-clocked 0.5 ns ahead of the registers, which costs their inputs some of the
-5 ns of setup that they have to spare. The test clock muxes are not
-balanced, because their domains meet ``clk`` only in test mode, where hold
-repair at 25 MHz covers the scan paths.
+corner, from a lone macro to the decoder, so each root gate whose registers are
+early gets a chain of x1 buffers behind it, up to the latest register of
+``clk``. Behind the gate, the chain runs only while the gate is open. Ungated
+flops and the energy detectors' gates, which stay open in carrier sense, get
+no chain, because it would run in idle. Their paths into later registers get
+hold buffers on data that seldom changes. An SRAM holds its inputs for up to
+1.06 ns after its clock at the slow corner and 0.4 ns at the fast one, so
+macros are clocked 1.0 ns ahead of the registers at the slow corner. Their
+setup times for address and data are negative, so this costs them nothing.
+With the macros ahead, the hold repair of every stage keeps 0.05 ns in hand.
+The test clock muxes are not balanced, because their domains meet ``clk`` only
+in test mode, where hold repair at 25 MHz covers the scan paths.
+
+A stop that drives a spine segment and branches besides can stay over the
+slew limit at the x8 size. Such a stop takes the x16 cell.
 
 The repair of long clock nets that the first layouts needed stays in the
 flow as a check. It leaves the trunk alone and reports the nets below the
