@@ -215,3 +215,105 @@ Found since
      - the decoder's unit bench (``requeue_order``), which failed before the
        fix
      - passes
+
+
+Review of the clock trunk
+=========================
+
+The planned ``clk`` trunk of release 1.1 changed the clocking section, so that
+section, with the power, floorplan and grid sections that bear on it, was
+worked through once more against the requirements alone. Figures are from the
+kit's Liberty files at the slow (1.08 V, 125 C) and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 27 18 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R14
+     - Macros clocked 0.5 ns ahead of their registers. An extrinsic bank
+       (256x48) holds ``A_DIN`` for 1.06 ns after its clock at the slow
+       corner, and sign-off checks hold there too. A register writing into it
+       misses hold by about 0.38 ns, and x1 chains shrink the lead to about
+       0.24 ns at the fast corner, where the miss is 0.12 ns. About 640
+       address and data pins are affected.
+     - high
+     - The lead is 1.0 ns at the slow corner (about 0.48 ns at the fast one).
+       The macros' setup times for address and data are negative, so the
+       inputs lose no setup.
+     - sign-off hold at both corners in the func and bist modes
+     - see the 1.1 record
+   * - R15
+     - The BIST port of each macro is timed against its own pin
+       ``A_BIST_CLK``, which the plan leaves undriven. Hung behind the macro
+       gate it would never be clocked in BIST, and behind the collar gate it
+       gets no lead and misses hold by about 0.78 ns at the slow corner. The
+       Liberty also has no arc from ``A_BIST_CLK`` to ``A_DOUT``, so BIST read
+       data is not timed from that pin.
+     - high
+     - No change to the frozen RTL. The clock tree stage hangs each
+       ``A_BIST_CLK`` on a leaf of the BIST gate's own tree, and hold repair
+       covers the port's inputs. BIST reads stay untimed from
+       ``A_BIST_CLK``, which the README lists as a weakness.
+     - memory BIST of all 11 macros in the netlist simulations of sign-off,
+       sign-off hold in the bist mode
+     - see the 1.1 record
+   * - R16
+     - Every input pad of the kit gives a falling edge of 0.208 ns at ``p2c``
+       at the slow corner, whatever its load, so the first trunk stop and the
+       two test clock mux inputs read over 150 ps there.
+     - medium
+     - None needed in the layout. The limit applies to register, gate and
+       macro clock pins at the typical corner, where the pad gives 0.132 ns.
+       The first stop sits by the pad.
+     - sign-off clocks item, the trunk stage's slew report
+     - open: kit figure
+   * - R17
+     - Stop spacing does not bound a stop's load. The stop by the pad drives
+       400 um of spine and branches up and down, about 191 fF, and an x8
+       buffer gives 164 ps into that at the slow corner.
+     - medium
+     - The trunk stage gives the x16 cell to any stop whose loads stay over
+       150 ps at the x8 size.
+     - the trunk stage's slew report at the slow corner
+     - done: two stops at x16, worst trunk load 0.146 ns
+   * - R18
+     - Delay chains ahead of ungated flops run in idle. Each gate's enable
+       flop sits on the gate's tap, so a shared chain moves ahead of the gate.
+       One x1 stage costs about 2 uW at 115.2 MHz, so twenty groups with
+       1 ns of chain cost about 0.36 mW in idle.
+     - medium
+     - Ungated flops are left out of the balance, and their paths into later
+       registers get hold buffers on data, which seldom changes. Chains sit
+       behind gates alone.
+     - idle clock power by part (``make clock-power``), idle ratio
+     - see the 1.1 record
+   * - R19
+     - ``scan_en`` opens every gate in shift, so the 11 macros are clocked at
+       25 MHz while the collar flops shift, and ``A_BIST_EN`` can change with
+       ``A_MEN`` high against the data sheet's rule.
+     - low
+     - None in 1.1, because the RTL is frozen. Macro contents are not
+       observed in scan.
+     - none yet
+     - open
+   * - R20
+     - The energy detector's gate is open on all 32 cycles of a sample
+       period, while its registers load once.
+     - low
+     - None in 1.1, because the RTL is frozen.
+     - idle power run
+     - open
+   * - R21
+     - The core, rounded down to 591 rows, gives 52.13% utilization before
+       the new trunk's cells.
+     - low
+     - None. The floorplan stays as in 1.0, and the routed chip is held to
+       52% +/- 0.5.
+     - utilization check on the routed chip
+     - see the 1.1 record
