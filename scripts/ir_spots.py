@@ -15,6 +15,7 @@ from utilization import lef_sizes
 
 # Masters of the clock network besides the buffers that the tree builder names clkbuf_*
 CLOCK_GATE = re.compile(r"sg13g2_(s?lgcp|mux2)_\d+")
+TRUNK = re.compile(r"clock_(spine|branch|tap)\d*")
 PAD_RING = re.compile(r"sg13g2_(IOPad\w+|Corner|Filler\d+)|bondpad\w*")
 
 
@@ -118,7 +119,33 @@ def clock_domains(cells):
     return gates
 
 
+def trunk_and_root_gates(cells, clock="clk"):
+    """Buffers between the clock pad and the first gates (the trunk, with the leaves of ungated
+    flops), and those gates, found by tracing the netlist from the pad."""
+    loads = collections.defaultdict(list)
+    start = None
+    for cell, name, pins in cells:
+        for pin, net in pins.items():
+            loads[net.lstrip("\\")].append((cell, name, pin, pins))
+        if pins.get("pad") == clock and "p2c" in pins:
+            start = pins["p2c"].lstrip("\\")
+    trunk, roots = set(), set()
+    pending = [start] if start else []
+    while pending:
+        for cell, name, pin, pins in loads[pending.pop()]:
+            if re.match(r"sg13g2_s?lgcp_\d+", cell) and pin == "CLK":
+                roots.add(name)
+            elif re.match(r"sg13g2_(buf|inv)_\d+", cell) and pin == "A" and name not in trunk:
+                trunk.add(name)
+                pending.append(pins.get("X", pins.get("Y", "")).lstrip("\\"))
+    return trunk, roots
+
+
 def domain_of(name, gates):
+    if TRUNK.fullmatch(name):
+        return "clock trunk"
+    if re.fullmatch(r"clock_(delay|split)\d*", name):
+        return "clock chains and repair"
     found = re.match(r"clkbuf_(?:leaf_\d+|\d+(?:_\d+)*(?:__f)?)_(.+)$", name)
     if not found:
         return None
@@ -216,6 +243,7 @@ def main():
     names = [name for _, name, _ in cells]
     units = dict(zip(names, assign_units(cells, outputs, options.unit_depth)))
     gates = clock_domains(cells)
+    trunk, roots = trunk_and_root_gates(cells)
 
     # Instances that the analysis gave power but the netlist does not hold mean mismatched inputs
     powered = [name for name, watts in power.items() if watts > 0 and not name.startswith(("IO_", "FILLER"))]
@@ -277,6 +305,9 @@ def main():
             emit(f"  clock network: {clock_cells} cells, {clock_mw:.3f} mW"
                  + (" (" + ", ".join(f"{domain} {mw:.3f} mW" for domain, mw in by_domain.most_common(3)) + ")"
                     if by_domain else ""))
+            marked = sorted(name for name in window if name in trunk or name in roots)
+            emit(f"  trunk and root gates: {len(marked)} cells"
+                 + (" (" + ", ".join(marked[:6]) + ")" if marked else ""))
             emit("  largest: " + ", ".join(f"{name} ({master}) {mw:.4f} mW"
                                            for mw, name, master in sorted(strongest, reverse=True)[:3]))
 
