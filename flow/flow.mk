@@ -122,6 +122,12 @@ doc/images/final.png: $(BUILD)/crowberry_rx_final.png
 	@mkdir -p $(dir $@)
 	convert $< -resize 800x800 -strip -colors 64 $@
 
+# The clk trunk over the macros, drawn from the final DEF
+doc/images/clock_trunk.png: $(FINAL_DEF) scripts/trunk_picture.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/trunk_picture.py --def $(FINAL_DEF) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --out $(BUILD)/clock_trunk.svg
+	convert $(BUILD)/clock_trunk.svg -strip -colors 16 $@
+
 # The committed copy, scaled down for the README
 doc/images/placed.png: $(BUILD)/crowberry_rx_placed.png
 	@mkdir -p $(dir $@)
