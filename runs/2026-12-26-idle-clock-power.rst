@@ -36,24 +36,24 @@ The 39 root gates are grouped in the table below. The eleven macro gates drive
 their macro directly and have no cell below them. ``clock_power.txt`` in the
 build's checks folder gives one row for each root gate.
 
-===================================  =====  ======  =======  ======  ===========  =======
-Part                                 Cells  Levels  Wire um  Net pF  Switched pF  Idle mW
-===================================  =====  ======  =======  ======  ===========  =======
-Trunk                                   91    1-18   17,638   2.736        2.736   0.8149
-Root gates                              39    5-19      334   0.271        0.013   0.0779
-Repair buffers in the trunk             23    4-15    6,638   0.849        0.849   0.3382
-Repair buffers below gates              66    8-15   21,159   2.894        0.000   0.0001
-Repair buffers on ungated leaves         2   14-15      311   0.044        0.044   0.0242
-Ungated leaves                          77    4-19    3,995   0.823        0.823   0.2743
-Below the ADC frame gate                17   13-15    1,880   0.516        0.016   0.0041
-Below the four energy gates             16   15-16      793   0.301        0.301   0.0797
-Below the decoder gate                1682    6-16  237,186  61.994        0.000   0.0005
-Below the four datapath gates          488   10-16   62,179  18.277        0.000   0.0000
-Below the 18 other root gates          263    8-19   40,822  10.283        0.000   0.0000
-adc_clk network                        103    1-12    7,123   1.700        0.225   0.0816
-spi_sck network                         32     1-9    4,925   1.148        0.014   0.0039
-All parts                             2899    1-19  404,980 101.837        5.022   1.6997
-===================================  =====  ======  =======  ======  ===========  =======
+===================================  =====  ======  =========  =======  ===========  =======
+Part                                 Cells  Levels    Wire um   Net pF  Switched pF  Idle mW
+===================================  =====  ======  =========  =======  ===========  =======
+Trunk                                   91    1-18     17,638    2.736        2.736   0.8149
+Root gates                              39    5-19        334    0.271        0.013   0.0779
+Repair buffers in the trunk             23    4-15      6,638    0.849        0.849   0.3382
+Repair buffers below gates              66    8-15     21,159    2.894        0.000   0.0001
+Repair buffers on ungated leaves         2   14-15        311    0.044        0.044   0.0242
+Ungated leaves                          77    4-19      3,995    0.823        0.823   0.2743
+Below the ADC frame gate                17   13-15      1,880    0.516        0.016   0.0041
+Below the four energy gates             16   15-16        793    0.301        0.301   0.0797
+Below the decoder gate                1682    6-16    237,186   61.994        0.000   0.0005
+Below the four datapath gates          488   10-16     62,179   18.277        0.000   0.0000
+Below the 18 other root gates          263    8-19     40,822   10.283        0.000   0.0000
+adc_clk network                        103    1-12      7,123    1.700        0.225   0.0816
+spi_sck network                         32     1-9      4,925    1.148        0.014   0.0039
+All parts                             2899    1-19    404,980  101.837        5.022   1.6997
+===================================  =====  ======  =========  =======  ===========  =======
 
 The parts add up to the Clock group exactly (internal 0.8657, switching
 0.8332, leakage 0.0009 mW), and the switched capacitance gives back the
