@@ -111,11 +111,20 @@ def read_layout(path, nets, sizes):
 
 def clock_domains(cells):
     """The clock gate behind each clock net, so that a tree buffer (clkbuf_..._NET) can be named by
-    the domain that it serves."""
+    the domain that it serves. A gate's net reaches its tree through the delay chain behind it, if
+    it has one."""
+    chain = {}
+    for cell, name, pins in cells:
+        if re.fullmatch(r"clock_delay\d*", name) and "A" in pins and "X" in pins:
+            chain[pins["A"].lstrip("\\")] = pins["X"].lstrip("\\")
     gates = {}
     for cell, name, pins in cells:
         if re.match(r"sg13g2_s?lgcp_\d+", cell) and "GCLK" in pins:
-            gates[pins["GCLK"].lstrip("\\")] = re.sub(r"\.u_cell$", "", name)
+            net = pins["GCLK"].lstrip("\\")
+            gates[net] = re.sub(r"\.u_cell$", "", name)
+            while net in chain:
+                net = chain[net]
+                gates[net] = re.sub(r"\.u_cell$", "", name)
     return gates
 
 
