@@ -247,7 +247,7 @@ kit's Liberty files at the slow (1.08 V, 125 C) and fast corners.
        The macros' setup times for address and data are negative, so the
        inputs lose no setup.
      - sign-off hold at both corners in the func and bist modes
-     - see the 1.1 record
+     - passes: sign-off slack 57 of 57 in the whole run of d9522c1
    * - R15
      - The BIST port of each macro is timed against its own pin
        ``A_BIST_CLK``, which the plan leaves undriven. Hung behind the macro
@@ -262,7 +262,7 @@ kit's Liberty files at the slow (1.08 V, 125 C) and fast corners.
        ``A_BIST_CLK``, which the README lists as a weakness.
      - memory BIST of all 11 macros in the netlist simulations of sign-off,
        sign-off hold in the bist mode
-     - see the 1.1 record
+     - open: BIST reads untimed from ``A_BIST_CLK``
    * - R16
      - Every input pad of the kit gives a falling edge of 0.208 ns at ``p2c``
        at the slow corner, whatever its load, so the first trunk stop and the
@@ -292,7 +292,7 @@ kit's Liberty files at the slow (1.08 V, 125 C) and fast corners.
        registers get hold buffers on data, which seldom changes. Chains sit
        behind gates alone.
      - idle clock power by part (``make clock-power``), idle ratio
-     - see the 1.1 record
+     - done: idle clock power 1.088 mW (1.700 mW in 1.0), idle ratio 9.7%
    * - R19
      - ``scan_en`` opens every gate in shift, so the 11 macros are clocked at
        25 MHz while the collar flops shift, and ``A_BIST_EN`` can change with
@@ -316,4 +316,4 @@ kit's Liberty files at the slow (1.08 V, 125 C) and fast corners.
      - None. The floorplan stays as in 1.0, and the routed chip is held to
        52% +/- 0.5.
      - utilization check on the routed chip
-     - see the 1.1 record
+     - passes: 52.49% on the routed chip of d9522c1

@@ -45,7 +45,9 @@ in them, because the functional constraints hold ``test_mode``, ``scan_en``
 and ``scan_in`` at 0.
 
 The GDS is written without time stamps, so a rebuild of the same layout gives
-the same file and the same checksum.
+the same file and the same checksum. The views in ``views/`` are those of the
+1.1 layout (commit d9522c1); the checksums of release 1.0's views are listed
+in its record (``runs/2026-12-26-release-1.0.rst``).
 
 
 Pad ring
@@ -271,45 +273,49 @@ Power
 =====
 
 The figures below come from the release run of release 1.0, commit dc99fbd
-(``runs/2026-12-26-release-1.0.rst``), whose figures equal those of the
-whole runs of 13a3e96 and 7291e82. Cell power is taken with the
+(``runs/2026-12-26-release-1.0.rst``), and from the whole run of d9522c1,
+the layout of release 1.1 with its planned clock trunk
+(``runs/2026-12-26-clock-trunk.rst``). Cell power is taken with the
 extracted parasitics of the final layout at the typical corner, in the
 functional mode, from the switching activity of the testbench runs named in
 the table.
 
-=============================================== ================== =========================================
-Figure                                          Value              Source
-=============================================== ================== =========================================
-core cell power at full load (four channels     20.97 mW           ``make idle-ratio``,
-at 450 kbaud, ``test=workload``)                                   ``build/checks/idle_ratio.txt``
-core cell power in idle (carrier sense,         2.55 mW            as above
+=============================================== ========== ========== =========================================
+Figure                                          1.0        1.1        Source
+=============================================== ========== ========== =========================================
+core cell power at full load (four channels     20.97 mW   20.12 mW   ``make idle-ratio``,
+at 450 kbaud, ``test=workload``)                                      ``build/checks/idle_ratio.txt``
+core cell power in idle (carrier sense,         2.55 mW    1.95 mW    as above
 ``test=idle``)
-idle over full load (limit 15%)                 12.2%              as above
-pad power at full load                          0.18 mW            as above, ``pads (out)`` row
-power over the virus window (``test=virus``)    71.4 mW            sign-off power check, ``report.json``
-static drop on VDD (limit 21.6 mV)              4.31 mV            sign-off ir check, maps in ``doc/images``
-static drop on VSS (limit 21.6 mV)              3.41 mV            as above
-=============================================== ================== =========================================
+idle over full load (limit 15%)                 12.2%      9.7%       as above
+pad power at full load                          0.18 mW    0.18 mW    as above, ``pads (out)`` row
+power over the virus window (``test=virus``)    71.4 mW    69.5 mW    sign-off power check, ``report.json``
+static drop on VDD (limit 21.6 mV)              4.31 mV    4.24 mV    sign-off ir check
+static drop on VSS (limit 21.6 mV)              3.41 mV    3.26 mV    as above
+=============================================== ========== ========== =========================================
 
 Power by class (sequential, combinational, clock network) for idle, full
-load and the virus window, from ``make power-classes`` in the same run
+load and the virus window, from ``make power-classes`` on each layout
 (``build/checks/power_classes.txt``), in mW:
 
-=============================== ========= ========= ==========
-Class                           idle      full load virus
-=============================== ========= ========= ==========
-sequential                      0.728     12.903    46.382
-combinational                   0.129     1.964     6.928
-clock network                   1.698     6.102     15.974
-standard cells in all           2.555     20.969    69.284
-macros (11 SRAMs)               0.003     0.034     3.064
-pads                            0.132     0.175     0.361
-=============================== ========= ========= ==========
+=============================== ======== ======== ======== ======== ======== ========
+Class                           1.0 idle 1.1 idle 1.0 full 1.1 full 1.0      1.1
+                                                  load     load     virus    virus
+=============================== ======== ======== ======== ======== ======== ========
+sequential                      0.728    0.729    12.903   12.903   46.382   46.386
+combinational                   0.129    0.135    1.964    1.986    6.928    6.810
+clock network                   1.698    1.087    6.102    5.233    15.974   14.578
+standard cells in all           2.555    1.950    20.969   20.122   69.284   67.773
+macros (11 SRAMs)               0.003    0.003    0.034    0.034    3.064    3.064
+pads                            0.132    0.133    0.175    0.176    0.361    0.362
+=============================== ======== ======== ======== ======== ======== ========
 
-The clock network holds the 54 clock gates and the 2,812 clock buffers and
-muxes. This script's virus figure (72.7 mW with macros and pads) comes from
-the project's simulation of the final netlist; the sign-off command's 71.4 mW
-comes from its own simulation of the final netlist over the same window.
+The clock network holds the 54 clock gates and the clock buffers and muxes
+(2,812 in 1.0, 3,047 in 1.1, the delay chains behind the gates among them).
+This script's virus figure (72.7 mW in 1.0, 71.2 mW in 1.1, with macros and
+pads) comes from the project's simulation of the final netlist; the sign-off
+command's figure comes from its own simulation of the final netlist over the
+same window.
 
 The virus window runs from the last soft bit of four blocks that end
 together to the fourth payload, with SPI reading the frame buffer
