@@ -46,8 +46,10 @@ and ``scan_in`` at 0.
 
 The GDS is written without time stamps, so a rebuild of the same layout gives
 the same file and the same checksum. The views in ``views/`` are those of the
-1.1 layout (commit d9522c1); the checksums of release 1.0's views are listed
-in its record (``runs/2026-12-26-release-1.0.rst``).
+1.1 layout (commit d9522c1), whose GDS has the SHA-256 9a5651b5..., netlist
+6c5f1f35... and typical SPEF 58f33b07... (the whole list is
+``views/crowberry_rx.sha256``). The checksums of release 1.0's views are
+listed in its record (``runs/2026-12-26-release-1.0.rst``).
 
 
 Pad ring
