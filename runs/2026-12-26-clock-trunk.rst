@@ -102,7 +102,8 @@ Figure                                        1.0 release run   1.1 whole run
 setup, func, slow corner                      +1.192 ns         +0.620 ns
 hold, fast corner                             +0.115 ns         +0.079 ns
 worst clock pin at typical                    129.9 ps          95.3 ps
-port skew (spi_sck, at most 3 ns)             0.433 ns          0.803 ns
+port skew, spi_sck (at most 3 ns)             0.433 ns          0.770 ns
+port skew, clk in shift (at most 1.2 ns)      0.253 ns          0.803 ns
 clk latency at the slow corner                3.03 ns           3.46 ns
 power over the virus window                   71.40 mW          69.85 mW
 clock network in that window                  15.54 mW          14.14 mW
@@ -123,8 +124,13 @@ nanosecond or more before the registers they feed, and the setup path pays
 for them as well. Hold lost 36 ps, as the hold repair now keeps 0.05 ns in
 place of 0.1 ns. Both are the price of leaving the ungated flops out of the
 balance, which took the idle clock power from 2.29 mW to 1.09 mW between the
-first and the last layout above. The port skew stays well inside
-its limit.
+first and the last layout above. The skew of ``clk`` over the scan ports
+in shift mode rose to 0.803 ns of its 1.2 ns. The register behind
+``scan_out[1]`` (``u_spi.held_wdata[11]``) takes ``clk`` in test mode
+through the SPI port's test clock mux, whose tree the balance leaves out,
+since its domain meets ``clk`` only in test mode, so it is clocked at
+2.64 ns against the ports' mean of 3.44 ns. This table first gave
+0.803 ns as the skew of ``spi_sck``, which is 0.770 ns of its 3 ns.
 
 The hand-off views of the whole run, whose small ones are committed in
 ``views/`` (``make release-views``), have these checksums
