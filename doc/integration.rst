@@ -46,10 +46,12 @@ and ``scan_in`` at 0.
 
 The GDS is written without time stamps, so a rebuild of the same layout gives
 the same file and the same checksum. The views in ``views/`` are those of the
-1.1 layout (commit d9522c1), whose GDS has the SHA-256 9a5651b5..., netlist
-6c5f1f35... and typical SPEF 58f33b07... (the whole list is
-``views/crowberry_rx.sha256``). The checksums of release 1.0's views are
-listed in its record (``runs/2026-12-26-release-1.0.rst``).
+release 1.1 (commit 7f63e78, whose layout is that of commit d9522c1). Its
+GDS has the SHA-256 9a5651b5..., netlist 6c5f1f35... and typical SPEF
+58f33b07... (the whole list is ``views/crowberry_rx.sha256`` and the
+release record, ``runs/2026-12-26-release-1.1.rst``). The checksums of
+release 1.0's views are listed in its record
+(``runs/2026-12-26-release-1.0.rst``).
 
 
 Pad ring
@@ -275,9 +277,9 @@ Power
 =====
 
 The figures below come from the release run of release 1.0, commit dc99fbd
-(``runs/2026-12-26-release-1.0.rst``), and from the whole run of d9522c1,
-the layout of release 1.1 with its planned clock trunk
-(``runs/2026-12-26-clock-trunk.rst``). Cell power is taken with the
+(``runs/2026-12-26-release-1.0.rst``), and from the release run of release
+1.1, commit 7f63e78, with its planned clock trunk
+(``runs/2026-12-26-release-1.1.rst``). Cell power is taken with the
 extracted parasitics of the final layout at the typical corner, in the
 functional mode, from the switching activity of the testbench runs named in
 the table.
@@ -291,7 +293,7 @@ core cell power in idle (carrier sense,         2.55 mW    1.95 mW    as above
 ``test=idle``)
 idle over full load (limit 15%)                 12.2%      9.7%       as above
 pad power at full load                          0.18 mW    0.18 mW    as above, ``pads (out)`` row
-power over the virus window (``test=virus``)    71.4 mW    69.5 mW    sign-off power check, ``report.json``
+power over the virus window (``test=virus``)    71.4 mW    69.9 mW    sign-off power check, ``report.json``
 static drop on VDD (limit 21.6 mV)              4.31 mV    4.24 mV    sign-off ir check
 static drop on VSS (limit 21.6 mV)              3.41 mV    3.26 mV    as above
 =============================================== ========== ========== =========================================
@@ -346,5 +348,6 @@ Known limits of this release
 * In test mode the ADC capture's gated registers take their clock and their
   reset from ``clk`` through muxes, so event-driven simulators may race
   there. The functional mode is not affected.
-* The release run covers the kit's main DRC rules; the extra rules ran
-  beside it on the same GDS (``runs/2026-12-26-release-1.0.rst``).
+* The release run covers the kit's main DRC rules. The extra rules ran
+  beside it on the same GDS (``runs/2026-12-26-release-1.0.rst``,
+  ``runs/2026-12-26-release-1.1.rst``).

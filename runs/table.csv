@@ -21,3 +21,4 @@ date,stage,record,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-25,whole sign-off PASS (views and faults mended; 7291e82),2026-12-25-closure-signoff.rst,1.192,0,0.115,822,0,1549900
 2026-12-26,release 1.0 run (dc99fbd),2026-12-26-release-1.0.rst,1.192,0,0.115,822,0,1549900
 2026-12-26,whole sign-off --record (planned clk trunk; d9522c1),2026-12-26-clock-trunk.rst,0.620,0,0.079,713,0,1557829
+2026-12-26,release 1.1 run (7f63e78; layout of d9522c1),2026-12-26-release-1.1.rst,0.620,0,0.079,713,0,1557829
