@@ -256,13 +256,14 @@ kit's Liberty files at the slow (1.08 V, 125 C) and fast corners.
        Liberty also has no arc from ``A_BIST_CLK`` to ``A_DOUT``, so BIST read
        data is not timed from that pin.
      - high
-     - No change to the frozen RTL. The clock tree stage hangs each
-       ``A_BIST_CLK`` on a leaf of the BIST gate's own tree, and hold repair
-       covers the port's inputs. BIST reads stay untimed from
-       ``A_BIST_CLK``, which the README lists as a weakness.
+     - In 1.1 the clock tree stage hangs each ``A_BIST_CLK`` on a leaf of the
+       BIST gate's own tree, and hold repair covers the port's inputs, so
+       BIST reads are untimed from ``A_BIST_CLK``. ECO 1 (release 1.2) puts
+       ``A_BIST_CLK`` on the ``A_CLK`` net of its macro, whose gate opens for
+       functional access or while the collar owns the macro (R23).
      - memory BIST of all 11 macros in the netlist simulations of sign-off,
-       sign-off hold in the bist mode
-     - open: BIST reads untimed from ``A_BIST_CLK``
+       sign-off slack in the bist mode, the BIST read path record of 1.2
+     - fixed in ECO 1, to be shown on its layout
    * - R16
      - Every input pad of the kit gives a falling edge of 0.208 ns at ``p2c``
        at the slow corner, whatever its load, so the first trunk stop and the
@@ -298,17 +299,19 @@ kit's Liberty files at the slow (1.08 V, 125 C) and fast corners.
        25 MHz while the collar flops shift, and ``A_BIST_EN`` can change with
        ``A_MEN`` high against the data sheet's rule.
      - low
-     - None in 1.1, because the RTL is frozen. Macro contents are not
-       observed in scan.
-     - none yet
-     - open
+     - None in 1.1, because the RTL is frozen. ECO 1 holds ``A_MEN`` and
+       ``A_BIST_MEN`` low while ``scan_en`` or ``test_mode`` is high (R22).
+     - the patched testbench's ``scan_guard`` run on the RTL and both
+       netlists, the scan shift check on the ECO's netlist
+     - fixed in ECO 1, to be shown on its netlist
    * - R20
      - The energy detector's gate is open on all 32 cycles of a sample
        period, while its registers load once.
      - low
-     - None in 1.1, because the RTL is frozen.
-     - idle power run
-     - open
+     - None in 1.1, because the RTL is frozen. ECO 1 opens the gate only on
+       a restart or on a valid sample of an enabled channel (R24).
+     - equivalence of the detector's registers, idle power run
+     - fixed in ECO 1, to be shown on its layout
    * - R21
      - The core, rounded down to 591 rows, gives 52.13% utilization before
        the new trunk's cells.
@@ -317,3 +320,84 @@ kit's Liberty files at the slow (1.08 V, 125 C) and fast corners.
        52% +/- 0.5.
      - utilization check on the routed chip
      - passes: 52.49% on the routed chip of d9522c1
+
+
+Review of ECO 1
+===============
+
+Release 1.2 changes the test and clocking sections for R15, R19 and R20 by an
+ECO on the routed chip of 1.1. Before the RTL patch was written, the planned
+change was worked through against the requirements and those two sections,
+cycle by cycle in shift, capture and BIST, and at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 27 18 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R22
+     - Blocking the enables with ``scan_en`` alone leaves capture open. In
+       capture (``test_mode`` 1, ``scan_en`` 0) the collar flops hold shifted
+       data, so ``A_MEN`` can be high at the capture edge on which the
+       collar's ``macro_bist_en`` flop takes its next state, and ``A_BIST_EN``
+       then changes under an enable.
+     - medium
+     - Each wrapper drives ``A_MEN`` and ``A_BIST_MEN`` low while
+       ``scan_en`` or ``test_mode`` is high, so both stay low from shift
+       entry through every capture to the end of the test. ``A_BIST_EN``
+       changes in shift and capture only under that block, and in the
+       application only by the collar's own sequence.
+     - the patched testbench's ``scan_guard`` run (random start state,
+       shift bursts with capture edges) on the RTL and both netlists, the scan
+       shift check on the ECO's netlist
+     - patch written
+   * - R23
+     - Moving ``A_BIST_CLK`` onto the ``A_CLK`` net without touching the
+       gate's enable stops BIST. The macro gate opens on ``req && !bist_owns``,
+       which is low for the whole time a collar owns the macro, so no BIST
+       operation would be clocked and every read would compare stale data.
+     - high
+     - The macro gate opens on functional access or while the collar owns
+       the macro. ``bist_owns`` rises a cycle before ``A_BIST_EN``, so the
+       gate is already open at the first BIST edge.
+     - ``+test=mbist`` on the RTL and in the netlist simulations of sign-off,
+       ``make mbist-fault`` on the ECO's netlist
+     - patch written
+   * - R24
+     - Opening the energy gate on ``sample_valid`` alone breaks restart. When
+       a channel is enabled again the detector clears on ``restart``, which
+       comes in a cycle without a sample, so the average would keep its value
+       from before the channel was disabled and the carrier could rise at
+       once.
+     - medium
+     - The gate opens on ``restart``, or on ``sample_valid`` while the channel
+       is enabled, and during reset as before. The detector's registers then
+       load on exactly the edges on which they loaded in 1.1.
+     - equivalence of the patched netlist with the patched RTL, and of the
+       detector's next states with 1.1's
+     - patch written
+   * - R25
+     - The BIST port inputs of 1.1 carry hold buffers sized for the BIST
+       gate's leaf, which has no lead. On the macro's own leaf they see the
+       1.0 ns lead of R14, so those buffers now only cost setup into the
+       BIST port.
+     - low
+     - None. The port's setup times are negative and its paths had about
+       5 ns to spare, so the buffers stay and the ECO reroutes only what it
+       changes.
+     - sign-off setup and hold in the bist mode at both corners
+     - open until the ECO's sign-off run
+   * - R26
+     - The macro gates still open on ``scan_en``, so in shift the 11 macros
+       are clocked at 25 MHz with both enables low. Shift power and drop are
+       not analysed in 1.1 or 1.2.
+     - low
+     - None. With both enables low a clock edge starts no access, so only
+       the macros' clock input power remains.
+     - none
+     - open
