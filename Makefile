@@ -22,6 +22,7 @@ include flow/flow.mk
 EQUIV_NETLIST = $(LAYOUT_DIR)/place.v
 include tools/equivalence.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: model model-check bench units survivors signoff-function early equivalence ci
 
