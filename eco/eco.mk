@@ -31,3 +31,115 @@ $(ECO_SRC)/applied.sha: $(ECO_BUILD)/src.sha
 # Synthesis of the patched copy, with the base's script and settings
 $(ECO_NETLIST): $(ECO_SRC)/applied.sha
 	$(MAKE) --no-print-directory -f flow/flow.mk BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" synth
+
+# Layout stages
+# Each stage saves a database and a DEF under $(ECO_LAYOUT) and reruns when its inputs' content
+# changes. The start is the routed database of 1.1, which the base's own rules rebuild.
+ECO_LAYOUT = $(ECO_BUILD)/layout
+ECO_PLAN = $(ECO_LAYOUT)/plan.json
+ECO_START_ODB = $(FINAL_DIR)/$(TOP).odb
+ECO_STAGE_ENV = LAYOUT_DIR=$(ECO_LAYOUT) ECO_START_ODB=$(ECO_START_ODB) ECO_PLAN=$(ECO_PLAN:.json=.tcl)
+
+.PHONY: eco-plan eco-change
+
+eco-plan: $(ECO_PLAN)
+eco-change: $(ECO_LAYOUT)/change.odb
+
+$(ECO_LAYOUT)/plan.sha: $(ECO_NETLIST) $(FINAL_DEF) FORCE
+	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(FINAL_DIR)/$(TOP).v eco/cones.py,$(SYNTH_LIBS))
+
+$(ECO_PLAN): $(ECO_LAYOUT)/plan.sha
+	$(PYTHON) eco/cones.py --base $(NETLIST) --patched $(ECO_NETLIST) --routed $(FINAL_DIR)/$(TOP).v \
+	    --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --out $@.new.json > $(ECO_LAYOUT)/plan.log 2>&1 \
+	    || { tail -5 $(ECO_LAYOUT)/plan.log; exit 1; }
+	@mv $@.new.tcl $(@:.json=.tcl)
+	@mv $@.new.json $@
+	@head -1 $(ECO_LAYOUT)/plan.log
+
+$(ECO_LAYOUT)/change.sha: $(ECO_PLAN) FORCE
+	$(call stamp,$(ECO_PLAN) $(FINAL_DEF) flow/settings.tcl eco/stages/change.tcl $(SDC) constraints/board.sdc,$(THREADS))
+
+$(ECO_LAYOUT)/change.odb: $(ECO_LAYOUT)/change.sha
+	$(ECO_STAGE_ENV) /usr/bin/time -f 'change took %e s' $(LAYOUT) eco/stages/change.tcl > $(ECO_LAYOUT)/change.log 2>&1 \
+	    || { tail -30 $(ECO_LAYOUT)/change.log; exit 1; }
+	@grep -h '^cells_\|^nets_\|took' $(ECO_LAYOUT)/change_counts.txt $(ECO_LAYOUT)/change.log || true
+
+.PHONY: eco-repair
+eco-repair: $(ECO_LAYOUT)/repair.odb
+
+$(ECO_LAYOUT)/repair.sha: $(ECO_LAYOUT)/change.odb FORCE
+	$(call stamp,$(ECO_LAYOUT)/change.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl eco/stages/repair.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/board.sdc,$(THREADS))
+
+$(ECO_LAYOUT)/repair.odb: $(ECO_LAYOUT)/repair.sha
+	$(ECO_STAGE_ENV) /usr/bin/time -f 'repair took %e s' $(LAYOUT) eco/stages/repair.tcl > $(ECO_LAYOUT)/repair.log 2>&1 \
+	    || { tail -30 $(ECO_LAYOUT)/repair.log; exit 1; }
+	@grep -h 'took' $(ECO_LAYOUT)/repair.log || true
+
+# Final layout, GDS and views
+# The die is the base's, so the seal ring is the base's too. GDS, fill and views use the base's
+# scripts with the ECO's folders.
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_VIEWS = $(ECO_BUILD)/views
+ECO_FINAL_DEF = $(ECO_FINAL)/$(TOP).def
+ECO_FINAL_GDS = $(ECO_FINAL)/$(TOP).gds
+ECO_VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).lib)
+ECO_SMALL_VIEWS = $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEW_LIBS) $(foreach mode,$(MODES),$(ECO_VIEWS)/$(TOP)_$(mode).sdc)
+ECO_LARGE_VIEWS = $(ECO_VIEWS)/$(TOP).gds $(ECO_VIEWS)/$(TOP).v $(ECO_VIEW_LIBS:.lib=.spef)
+
+.PHONY: eco-final eco-gds eco-views eco-release-views
+
+eco-final: $(ECO_FINAL_DEF)
+eco-gds: $(ECO_FINAL_GDS)
+eco-views: $(ECO_SMALL_VIEWS) $(ECO_LARGE_VIEWS) $(ECO_VIEWS)/$(TOP).sha256
+
+$(ECO_FINAL_DEF): $(ECO_LAYOUT)/repair.odb eco/stages/final.tcl
+	@mkdir -p $(ECO_FINAL)
+	FINAL_DIR=$(ECO_FINAL) LAYOUT_DIR=$(ECO_LAYOUT) $(LAYOUT) eco/stages/final.tcl > $(ECO_FINAL)/final.log 2>&1 \
+	    || { tail -20 $(ECO_FINAL)/final.log; exit 1; }
+
+$(ECO_FINAL)/$(TOP)_unfilled.gds: $(ECO_FINAL_DEF) $(FINAL_DIR)/sealring.gds flow/gds.py
+	$(PYTHON) flow/gds.py --def $(ECO_FINAL_DEF) --top $(TOP) --map $(PLATFORM_DIR)/sg13g2.map \
+	    --seal-ring $(FINAL_DIR)/sealring.gds --output $@ \
+	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_LAYOUTS),--gds $(gds)) > $(ECO_FINAL)/gds.log 2>&1 \
+	    || { grep -v '^Warning: No mapping' $(ECO_FINAL)/gds.log | tail -20; exit 1; }
+	@grep '^gds:' $(ECO_FINAL)/gds.log
+
+$(ECO_FINAL_GDS): $(ECO_FINAL)/$(TOP)_unfilled.gds flow/fill.py
+	/usr/bin/time -f 'fill took %e s' $(PYTHON) flow/fill.py --input $< --top $(TOP) --threads $(THREADS) \
+	    --output $(ECO_FINAL)/$(TOP)_filling.gds > $(ECO_FINAL)/fill.log 2>&1 || { tail -20 $(ECO_FINAL)/fill.log; exit 1; }
+	@mv $(ECO_FINAL)/$(TOP)_filling.gds $@
+	@grep '^fill\|took' $(ECO_FINAL)/fill.log
+
+$(ECO_VIEWS)/$(TOP).gds: $(ECO_FINAL_GDS)
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/$(TOP).v: $(ECO_FINAL_DEF)
+	@mkdir -p $(ECO_VIEWS)
+	{ echo '// Netlist of the routed $(TOP) after ECO 1, without fill cells, written by make eco-views from the final layout'; \
+	  cat $(ECO_FINAL)/$(TOP).v; } > $@
+
+$(ECO_VIEWS)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_%.sdc
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/$(TOP)_%.lib: $(ECO_FINAL_DEF) $(MODEL_SDC_DIR)/model.sdc flow/views.tcl flow/scenes.tcl tools/layout_hooks.tcl
+	@mkdir -p $(ECO_VIEWS)
+	CORNER=$* VIEW_SDC=$(MODEL_SDC_DIR)/model.sdc FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) $(LAYOUT) flow/views.tcl \
+	    > $(ECO_VIEWS)/views_$*.log 2>&1 || { rm -f $@; tail -20 $(ECO_VIEWS)/views_$*.log; exit 1; }
+	@grep -h '^worst slack' $(ECO_VIEWS)/views_$*.log
+
+$(ECO_VIEWS)/$(TOP)_%.spef: $(ECO_VIEWS)/$(TOP)_%.lib
+	@test -s $@
+
+$(ECO_VIEWS)/$(TOP).lef: $(ECO_VIEWS)/$(TOP)_typ.lib
+	@test -s $@
+
+$(ECO_VIEWS)/$(TOP).sha256: $(ECO_SMALL_VIEWS) $(ECO_LARGE_VIEWS)
+	cd $(ECO_VIEWS) && sha256sum $(notdir $^) > $(notdir $@)
+	@cat $@
+
+# The small views and the checksums into views/eco1/, where the ECO's sign-off holds them to the build
+eco-release-views: eco-views
+	@mkdir -p views/eco1
+	cp $(ECO_SMALL_VIEWS) $(ECO_VIEWS)/$(TOP).sha256 views/eco1/

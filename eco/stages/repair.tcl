@@ -1,0 +1,51 @@
+# ECO 1: timing of the changed chip on extracted wires, and repair where the change needs it
+
+source flow/scenes.tcl
+set ::clock_tree_built 1
+open_scenes change
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# Before repair
+extract_for_timing $platform/rcx_patterns.rules
+puts "Before repair"
+report_scenes
+
+# Repair with the route stage's margins
+# The removed hold chains on the macro enables leave those pins short of hold, and the new gates
+# sit up to 70 um from the pins they drive. Cells of the base that meet the margins are left alone.
+# Cells of the base may neither be resized nor moved, so they are held as they are, and only the
+# ECO's own gates and the buffers that repair adds can change.
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+    if {[string match eco1_* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells eco1_*]
+repair_routed $platform/rcx_patterns.rules 0.15 0.02 Metal5
+unset_dont_touch [get_cells *]
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+filler_placement sg13g2_fill_*
+global_connect
+check_placement -verbose
+
+# Reports
+puts "Antennas: [check_antennas -report_file $build/repair_antennas.rpt] nets"
+puts "Wiring: [check_routed_wiring] faults"
+drt::check_drc -output_file $build/repair_check_drc.rpt
+extract_for_timing $platform/rcx_patterns.rules
+puts "After repair"
+report_scenes
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+report_design_area
+
+save_stage repair
