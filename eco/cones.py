@@ -150,10 +150,16 @@ def evaluate(cell, pin, inputs):
         COMPILED[key] = eval('lambda v: (%s) & MASK' % expression, {'MASK': MASK})
     return COMPILED[key](inputs)
 
+# Cells without logic that a routed netlist holds: pad ring corners and fillers, bond pads
+NO_LOGIC = re.compile(r'^(sg13g2_Corner|sg13g2_Filler\d+|bondpad_70x70)$')
+
+
 class Netlist:
-    def __init__(self, path, top, directions):
+    def __init__(self, path, top, directions, named=None):
         self.ports, self.instances, assigns = read_netlist(path, top)
+        self.instances = {name: value for name, value in self.instances.items() if not NO_LOGIC.match(value[0])}
         self.directions = directions
+        self.named = named
         self.alias = {}
         for left, right in assigns:
             self.alias[left] = right
@@ -188,6 +194,8 @@ class Netlist:
         return net
 
     def is_named(self, instance):
+        if self.named is not None:
+            return instance in self.named
         return not AUTO_NAME.match(instance)
 
     def signature(self, net):
@@ -302,14 +310,19 @@ def main():
     base = Netlist(args.base, args.top, directions)
     patched = Netlist(args.patched, args.top, directions)
 
-    # Base nets by signature, for reuse. Named drivers and ports come from the signature itself.
+    # Nets of the routed database by their words, for reuse. Its named cells are those of the base
+    # netlist, and all else is logic, whatever the layout named it. Repair restructures gates that
+    # keep their names (an inverter may now be the second of a pair), so the words are taken from
+    # the routed netlist itself.
     base_endpoints = base.endpoints()
-    # Only gates that the routed database still holds can be reused, since repair removes some.
-    routed = set(re.findall(r'^\s*\S+\s+\\?(\S+)\s*\(', open(args.routed).read(), re.M))
+    routed = Netlist(args.routed, args.top, directions,
+                     named={name for name in base.instances if base.is_named(name)})
     reusable = {}
-    for net, key in base.driver.items():
-        signature = base.signature(net)
-        if not base.is_named(key[0]) and signature not in reusable and key[0].lstrip('\\') in routed:
+    for net, key in routed.driver.items():
+        if routed.is_named(key[0]):
+            continue
+        signature = routed.signature(net)
+        if signature not in reusable:
             reusable[signature] = key
 
     # Changed endpoints
@@ -339,7 +352,7 @@ def main():
         if leaf is None and signature in reusable:
             instance, pin, bit = reusable[signature]
             leaf = {'kind': 'base_gate', 'instance': instance, 'pin': pin,
-                    'cell': base.instances[instance][0]}
+                    'cell': routed.instances[instance][0]}
         if leaf is not None:
             nets[local] = leaf
             return local

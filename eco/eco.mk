@@ -143,3 +143,22 @@ $(ECO_VIEWS)/$(TOP).sha256: $(ECO_SMALL_VIEWS) $(ECO_LARGE_VIEWS)
 eco-release-views: eco-views
 	@mkdir -p views/eco1
 	cp $(ECO_SMALL_VIEWS) $(ECO_VIEWS)/$(TOP).sha256 views/eco1/
+
+# Sign-off configuration and own checks of the ECO's layout
+# The scan chains are the base's, since the ECO adds no flop. The scan shift check also holds every
+# macro's enables low in shift (MACRO_GUARD), which 1.1 does not.
+ECO_SIGNOFF_CONFIG = signoff/crowberry_rx_eco1.toml
+ECO_SIGNOFF_DIR = $(BUILD)/signoff/crowberry_rx-eco1
+ECO_CHECK_VARS = CHECKS_DIR=$(ECO_BUILD)/checks CHECK_DEF=$(ECO_FINAL_DEF) CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v \
+	TM2_SOURCE="--gds $(ECO_FINAL_GDS)" POWER_SPEF=$(ECO_VIEWS)/$(TOP)_typ.spef SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+	SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt NETLIST=$(ECO_NETLIST) MACRO_GUARD=1
+
+.PHONY: eco-own-checks eco-equivalence
+
+eco-own-checks:
+	RTL_DIR=$(ECO_SRC)/rtl $(checks_make) own-checks $(ECO_CHECK_VARS)
+
+# The ECO's final netlist against the patched RTL, in functional mode
+eco-equivalence: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages \
+	    EQUIV_DIR=$(ECO_BUILD)/equivalence RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) equivalence

@@ -34,11 +34,20 @@ own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(checks_make) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# The sign-off command on every level, then every own script, whatever came before. SIGNOFF_FLAGS
-# passes options such as --record.
-signoff: final gds views
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(checks_make) own-checks || status=1; exit $$status
+# The sign-off command on both levels, the base and ECO 1, side by side, then every own script on
+# both layouts, whatever came before. SIGNOFF_FLAGS passes options such as --record and the job
+# count of each run.
+signoff: final gds views eco-gds eco-views
+	@mkdir -p $(BUILD)/logs; status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_base.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	for level in base eco1; do echo "== sign-off of $$level"; tail -4 $(BUILD)/logs/signoff_$$level.log; done; \
+	$(checks_make) own-checks > $(BUILD)/logs/own_checks_base.log 2>&1 & base=$$!; \
+	$(checks_make) eco-own-checks > $(BUILD)/logs/own_checks_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	for level in base eco1; do echo "== own checks of $$level"; grep -h ': PASS\|: FAIL\|own checks' $(BUILD)/logs/own_checks_$$level.log; done; \
+	exit $$status
 
 # Utilization
 utilization:
