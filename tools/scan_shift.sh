@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a stitched netlist in Poppy, every chain at 25 MHz.
-# Usage: tools/scan_shift.sh OUT_DIR NETLIST CHAIN_FILE
+# Usage: tools/scan_shift.sh OUT_DIR NETLIST CHAIN_FILE [PLUSARG...]
 set -u
 out=${1:?output folder}
 netlist=${2:?netlist}
 chains=${3:?chain order}
+shift 3
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
@@ -24,7 +25,7 @@ poppy sim -nospecify -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads 4 
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$kit/sg13g2_io/verilog/sg13g2_io.v" "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_{512x64,512x32,256x48,256x32}_c2_bm_bist.v \
-  "$netlist" scripts/bondpad_70x70.v scripts/scan_shift_tb.sv $lengths > "$log" 2>&1
+  "$netlist" scripts/bondpad_70x70.v scripts/scan_shift_tb.sv $lengths "$@" > "$log" 2>&1
 status=$?
 grep -E '^scan_shift:' "$log"
 if [ $status -ne 0 ] || ! grep -q '^scan_shift: PASS' "$log"; then
