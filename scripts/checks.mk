@@ -25,7 +25,7 @@ IDLE_TO_NS = 968000
 
 OWN_CHECKS = utilization signal-layers tm2-spacing idle-ratio power-classes ir-maps ir-spots four-state scan-shift
 
-.PHONY: own-checks own-checks-bad-inputs signoff bench-netlist mbist-fault clock-power $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad-inputs signoff bench-netlist mbist-fault clock-power bist-read-paths $(OWN_CHECKS)
 
 # Every own check runs even after one has failed, so each is started as a make of its own.
 checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -126,6 +126,31 @@ clock-power: $(ACTIVITY_DIR)/idle_power.log
 	    --window "idle: test=idle, $(IDLE_FROM_NS) to $(IDLE_TO_NS) ns (100,000 cycles in carrier sense)" \
 	    --out $(CHECKS_DIR)/clock_power.txt
 
+# Macro read paths in the bist mode, a report
+# Each corner is timed in a session of its own on the views' SPEF. Another layout is given by
+# BIST_DEF and BIST_VIEWS_DIR, or by BIST_NETLIST with BIST_DEF empty, and BIST_READ_DIR takes its
+# tables (the ECO's: BIST_DEF=$(ECO_BUILD)/final/$(TOP).def BIST_VIEWS_DIR=$(ECO_BUILD)/views
+# BIST_READ_DIR=$(ECO_BUILD)/checks). The script fails where a macro has no read path.
+BIST_DEF ?= $(CHECK_DEF)
+BIST_NETLIST ?= $(CHECK_NETLIST)
+BIST_VIEWS_DIR ?= $(VIEWS_DIR)
+BIST_READ_DIR ?= $(CHECKS_DIR)
+
+bist_read_corner = \
+	BIST_CORNER=$(1) BIST_DEF=$(BIST_DEF) BIST_NETLIST=$(BIST_NETLIST) BIST_SPEF=$(BIST_VIEWS_DIR)/$(TOP)_$(1).spef \
+	    BIST_TABLE=$(BIST_READ_DIR)/bist_read_paths_$(1).txt openroad -threads $(THREADS) -exit -no_init \
+	    scripts/bist_read_paths.tcl > $(BIST_READ_DIR)/bist_read_paths_$(1).log 2>&1 \
+	    || { tail -20 $(BIST_READ_DIR)/bist_read_paths_$(1).log; exit 1; }; \
+	test -s $(BIST_READ_DIR)/bist_read_paths_$(1).txt
+
+bist-read-paths:
+	@mkdir -p $(BIST_READ_DIR)
+	rm -f $(BIST_READ_DIR)/bist_read_paths*.txt
+	$(call bist_read_corner,slow)
+	$(call bist_read_corner,fast)
+	cat $(BIST_READ_DIR)/bist_read_paths_slow.txt $(BIST_READ_DIR)/bist_read_paths_fast.txt > $(BIST_READ_DIR)/bist_read_paths.txt
+	@cat $(BIST_READ_DIR)/bist_read_paths.txt
+
 # IR maps of both rails from the sign-off command's analysis, on the limit's scale and on each
 # rail's own, and the five worst spots of each rail with the cells and grid there
 IR_POWER ?= $(SIGNOFF_DIR)/power/instances.tsv
@@ -200,4 +225,7 @@ own-checks-bad-inputs:
 	$(PYTHON) scripts/swap_scan_links.py $(SCAN_NETLIST) $(SCAN_CHAINS) --chain 2 --positions 1000 1001 \
 	    --out $(BAD_DIR)/broken_chain.v
 	! tools/scan_shift.sh $(BAD_DIR)/scan_shift $(BAD_DIR)/broken_chain.v $(SCAN_CHAINS)
+	cp $(CHECK_NETLIST) $(BAD_DIR)/open_dout.v
+	$(PYTHON) tests/faults/open_macro_dout.py $(BAD_DIR)/open_dout.v 'u_core.u_decoder.g_bank[1].u_c.u_macro'
+	! $(checks_make) bist-read-paths BIST_DEF= BIST_NETLIST=$(BAD_DIR)/open_dout.v BIST_READ_DIR=$(BAD_DIR)/bist_read_paths
 	@echo "every own check failed on its bad input"
