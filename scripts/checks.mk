@@ -175,9 +175,14 @@ four-state:
 	cat $(CHECKS_DIR)/four_state.txt; exit $$status
 
 # Scan shift through every chain
+# MACRO_GUARD=1 also checks that every macro's enables stay low in shift. Release 1.1 leaves them
+# free there (design review, R19), so the guard is turned on for the ECO's netlist.
+MACRO_GUARD ?= 0
+
 scan-shift:
 	@mkdir -p $(CHECKS_DIR)
-	tools/scan_shift.sh $(CHECKS_DIR)/scan_shift $(SCAN_NETLIST) $(SCAN_CHAINS) > $(CHECKS_DIR)/scan_shift.txt 2>&1; \
+	tools/scan_shift.sh $(CHECKS_DIR)/scan_shift $(SCAN_NETLIST) $(SCAN_CHAINS) $(if $(filter 1,$(MACRO_GUARD)),+macro_guard) \
+	    > $(CHECKS_DIR)/scan_shift.txt 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/scan_shift.txt; exit $$status
 
 # The whole testbench in the four-state simulator on the final netlist, for the record
@@ -225,6 +230,7 @@ own-checks-bad-inputs:
 	$(PYTHON) scripts/swap_scan_links.py $(SCAN_NETLIST) $(SCAN_CHAINS) --chain 2 --positions 1000 1001 \
 	    --out $(BAD_DIR)/broken_chain.v
 	! tools/scan_shift.sh $(BAD_DIR)/scan_shift $(BAD_DIR)/broken_chain.v $(SCAN_CHAINS)
+	! tools/scan_shift.sh $(BAD_DIR)/scan_guard $(FINAL_DIR)/$(TOP).v $(LAYOUT_DIR)/scan_chains.txt +macro_guard
 	cp $(CHECK_NETLIST) $(BAD_DIR)/open_dout.v
 	$(PYTHON) tests/faults/open_macro_dout.py $(BAD_DIR)/open_dout.v 'u_core.u_decoder.g_bank[1].u_c.u_macro'
 	! $(checks_make) bist-read-paths BIST_DEF= BIST_NETLIST=$(BAD_DIR)/open_dout.v BIST_READ_DIR=$(BAD_DIR)/bist_read_paths

@@ -60,6 +60,21 @@ module scan_shift_tb;
     end
   end
 
+  // Macro guard
+  // With +macro_guard, A_MEN and A_BIST_MEN of every macro must be low in shift, and A_BIST_EN may
+  // change only between two samples at which both were low. The guard bound into each macro samples
+  // its pins once a cycle, when they have settled.
+  localparam int MACROS = 11;
+  bit   guard_on;
+  event settled;
+  int   guarded = 0;
+  int   high_samples = 0;
+  int   unknown_samples = 0;
+  int   bist_en_changes = 0;
+  int   bist_en_changes_enabled = 0;
+
+  initial guard_on = $test$plusargs("macro_guard");
+
   // Inputs change 10 ns after the rising edge and outputs are taken 5 ns before the next one
   int cycle = 0;
   int longest = 0;
@@ -75,6 +90,7 @@ module scan_shift_tb;
       scan_in = 4'($urandom);
       sent.push_back(scan_in);
       #(PERIOD_NS - 15.0);
+      -> settled;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= length[chain] && cycle < length[chain] + extra) begin
           compared[chain]++;
@@ -90,7 +106,13 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++)
       $display("scan_shift: chain %0d, %0d flops, %0d bits compared, %0d wrong, %0d unknown", chain, length[chain],
                compared[chain], mismatches[chain], unknown[chain]);
-    if (mismatches.sum() == 0 && unknown.sum() == 0 && compared.sum() == CHAINS * extra)
+    if (guard_on)
+      $display("scan_shift: macro guard, %0d of %0d macros, %0d samples with an enable high, %0d unknown, %0d A_BIST_EN changes (%0d under an enable)",
+               guarded, MACROS, high_samples, unknown_samples, bist_en_changes, bist_en_changes_enabled);
+    else
+      $display("scan_shift: macro guard off");
+    if (mismatches.sum() == 0 && unknown.sum() == 0 && compared.sum() == CHAINS * extra &&
+        (!guard_on || (guarded == MACROS && high_samples == 0 && unknown_samples == 0 && bist_en_changes_enabled == 0)))
       $display("scan_shift: PASS");
     else
       $display("scan_shift: FAIL");
@@ -98,3 +120,48 @@ module scan_shift_tb;
   end
 
 endmodule
+
+// Enables of one macro in shift, for the macro guard
+module scan_shift_macro_guard (
+  input logic A_MEN,
+  input logic A_BIST_MEN,
+  input logic A_BIST_EN
+);
+  int   samples = 0;
+  logic high;
+  logic enabled;
+  logic was_enabled = 1'b0;
+  logic last_bist_en;
+  bit   reported = 1'b0;
+
+  initial scan_shift_tb.guarded++;
+
+  always @(scan_shift_tb.settled) begin
+    if (scan_shift_tb.guard_on && scan_shift_tb.scan_en) begin
+      high = (A_MEN === 1'b1) || (A_BIST_MEN === 1'b1);
+      enabled = (A_MEN !== 1'b0) || (A_BIST_MEN !== 1'b0);
+      if (high)
+        scan_shift_tb.high_samples++;
+      else if (enabled)
+        scan_shift_tb.unknown_samples++;
+      if (samples > 0 && A_BIST_EN !== last_bist_en) begin
+        scan_shift_tb.bist_en_changes++;
+        if (enabled || was_enabled)
+          scan_shift_tb.bist_en_changes_enabled++;
+      end
+      if (high && !reported) begin
+        $display("scan_shift: macro guard, %m: A_MEN %b, A_BIST_MEN %b, A_BIST_EN %b in shift cycle %0d (first high)",
+                 A_MEN, A_BIST_MEN, A_BIST_EN, samples);
+        reported = 1'b1;
+      end
+      was_enabled = enabled;
+      last_bist_en = A_BIST_EN;
+      samples++;
+    end
+  end
+endmodule
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist scan_shift_macro_guard u_scan_guard (.A_MEN, .A_BIST_MEN, .A_BIST_EN);
+bind RM_IHPSG13_1P_512x32_c2_bm_bist scan_shift_macro_guard u_scan_guard (.A_MEN, .A_BIST_MEN, .A_BIST_EN);
+bind RM_IHPSG13_1P_256x48_c2_bm_bist scan_shift_macro_guard u_scan_guard (.A_MEN, .A_BIST_MEN, .A_BIST_EN);
+bind RM_IHPSG13_1P_256x32_c2_bm_bist scan_shift_macro_guard u_scan_guard (.A_MEN, .A_BIST_MEN, .A_BIST_EN);
