@@ -151,14 +151,26 @@ ECO_SIGNOFF_CONFIG = signoff/crowberry_rx_eco1.toml
 ECO_SIGNOFF_DIR = $(BUILD)/signoff/crowberry_rx-eco1
 ECO_CHECK_VARS = CHECKS_DIR=$(ECO_BUILD)/checks CHECK_DEF=$(ECO_FINAL_DEF) CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v \
 	TM2_SOURCE="--gds $(ECO_FINAL_GDS)" POWER_SPEF=$(ECO_VIEWS)/$(TOP)_typ.spef SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
-	SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt NETLIST=$(ECO_NETLIST) MACRO_GUARD=1
+	SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt NETLIST=$(ECO_NETLIST) MACRO_GUARD=1 BIST_VIEWS_DIR=$(ECO_VIEWS)
 
 .PHONY: eco-own-checks eco-equivalence
 
+# The BIST read paths of both layouts are a report for the record, before and after the ECO.
 eco-own-checks:
-	RTL_DIR=$(ECO_SRC)/rtl $(checks_make) own-checks $(ECO_CHECK_VARS)
+	@status=0; RTL_DIR=$(ECO_SRC)/rtl $(checks_make) own-checks $(ECO_CHECK_VARS) || status=1; \
+	$(checks_make) bist-read-paths || status=1; \
+	$(checks_make) bist-read-paths $(ECO_CHECK_VARS) || status=1; exit $$status
 
 # The ECO's final netlist against the patched RTL, in functional mode
 eco-equivalence: $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages \
 	    EQUIV_DIR=$(ECO_BUILD)/equivalence RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) equivalence
+
+# Picture of the changed chip, from its final DEF, scaled down for the README
+$(ECO_BUILD)/crowberry_rx_final.png: $(ECO_FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init \
+	    flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1
+
+doc/images/final_eco1.png: $(ECO_BUILD)/crowberry_rx_final.png
+	@mkdir -p $(dir $@)
+	convert $< -resize 800x800 -strip -colors 64 $@
