@@ -9,6 +9,10 @@ slots and runs memory BIST, all through one register page and one memory
 window. A level interrupt tells the host when a payload is ready or something
 needs attention.
 
+This document describes release 1.2, whose pins, port timing and registers
+are those of release 1.1. Where 1.1 behaved differently, the section says
+so.
+
 
 Ports
 =====
@@ -36,6 +40,14 @@ Port          Dir Width Side  Pad cell                    Function
 In the application ``test_mode``, ``scan_en`` and ``scan_in`` must be tied
 low. The RTL leaves ``scan_in`` unread and ties ``scan_out`` low, since the
 chains are stitched in the layout.
+
+While ``test_mode`` or ``scan_en`` is high, release 1.2 holds the enables
+of all 11 SRAMs low, so no SRAM is read or written. Decoding and BIST need
+both pins low. A scan test leaves the SRAMs' contents alone, although
+``scan_en`` still opens every clock gate in shift and the SRAMs see the
+25 MHz shift clock. The power drawn in shift has not been analysed. In
+release 1.1 the SRAM enables came from scan flops in shift, so a scan test
+wrote the SRAMs at random.
 
 Port timing
 -----------
@@ -169,7 +181,8 @@ Bits    Field        Value      Meaning
 3:0     lanes        1 or 2     decoder lanes (``DECODER_LANES``)
 ======= ============ ========== ===================================
 
-A one-lane chip therefore reads 0xCB520101.
+A one-lane chip therefore reads 0xCB520101. Releases 1.1 and 1.2 read the
+same value, since ECO 1 leaves the register page alone.
 
 CONTROL
 -------
@@ -189,6 +202,10 @@ written 0. Clearing an enable bit stops the channel at once and abandons a
 block in progress.
 While BIST runs, every unit is held in reset whatever CONTROL says. A write
 during BIST is stored, reads back as written, and takes effect when BIST ends.
+
+An enabled channel in carrier sense clocks its energy detector once a sample
+in release 1.2, and on every ``clk`` cycle in release 1.1. Carrier and the
+other status bits behave the same in both, and only the power differs.
 
 STATUS
 ------
@@ -406,6 +423,13 @@ sets BIST_STATUS.refused and touches no macro. A start written while BIST runs
 is ignored. While BIST runs, the frame-buffer window reads zero words. When it
 ends, all half-full flags, the decoder queue and every slot are cleared, and the
 macros hold test patterns, not data.
+
+In release 1.2 each macro's BIST port and functional port take the same
+gated clock, and the BIST read path is timed from that clock at the speed
+of ``clk``. In release 1.1 the BIST port had a clock of its own, and the BIST
+reads were timed from the functional port's clock, which did not run during
+BIST. The registers, the sequence and the run time are the same in both
+releases.
 
 
 Resets at the ports

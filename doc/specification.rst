@@ -15,6 +15,14 @@ the ADC word rate.
 The pins and registers, as the host sees them, are specified in the interface
 specification.
 
+This specification describes release 1.2. It is release 1.1 with ECO 1,
+which was made on the routed chip of 1.1 and changes three things. The SRAM
+wrappers hold the macro enables low in test mode, each macro's two clock
+pins share its gated clock, and the energy detectors' gates open only on the
+cycles in which the detectors load. The ECO adds no flop and no port, and
+the pins, pads, timing budgets and register map are those of 1.1. Where 1.1
+behaved differently, the section says so.
+
 
 Units and data flow
 ===================
@@ -134,6 +142,14 @@ it falls below three quarters of the threshold. With the reset threshold of
 0x20, for example, carrier comes at an average abs(I) + abs(Q) of about 128
 and goes below about 96.
 
+The detector's registers load only on a restart (the first cycle in which
+the channel is enabled) and on ``sample_valid``. Its clock gate opens on
+those edges alone, and while the channel is in reset (enable
+``energy_restart || (enable_q && sample_valid) || !rst_n``), so an enabled
+channel clocks its detector once a sample period in carrier sense. Release
+1.1 opened this gate on every cycle of an enabled channel, 32 edges for each
+load. The registers' next states are the same in both releases.
+
 Each time a channel starts receiving, every datapath register is cleared in
 the first cycle, the frequency estimate included. A channel goes back to
 carrier sense only when the carrier is lost outside a block and its last
@@ -152,7 +168,8 @@ power low.
 Stage                          Operation
 ============================== ===============================================================
 energy detector                leaky average of abs(I) + abs(Q), compared with the energy
-                               threshold (own clock gate, runs in carrier sense)
+                               threshold (own clock gate, clocked once a sample in carrier
+                               sense)
 NCO derotation                 the phase advances each sample by the frequency estimate, and
                                the sample is rotated back by it
 discriminator                  angle of x[n] conj(x[n-1]) by CORDIC vectoring, 16 bits for a
@@ -498,8 +515,8 @@ registers against them. These trees differ by over a nanosecond at the slow
 corner, from a lone macro to the decoder, so each root gate whose registers are
 early gets a chain of x1 buffers behind it, up to the latest register of
 ``clk``. Behind the gate, the chain runs only while the gate is open. Ungated
-flops and the energy detectors' gates, which stay open in carrier sense, get
-no chain, because it would run in idle. Their paths into later registers get
+flops and the energy detectors' gates, which open in carrier sense, get no
+chain, because it would run in idle. Their paths into later registers get
 hold buffers on data that seldom changes. An SRAM holds its inputs for up to
 1.06 ns after its clock at the slow corner and 0.4 ns at the fast one, so
 macros are clocked 1.0 ns ahead of the registers at the slow corner. Their
@@ -507,6 +524,13 @@ setup times for address and data are negative, so this costs them nothing.
 With the macros ahead, the hold repair of every stage keeps 0.05 ns in hand.
 The test clock muxes are not balanced, because their domains meet ``clk`` only
 in test mode, where hold repair at 25 MHz covers the scan paths.
+
+Both clock pins of a macro, ``A_CLK`` and ``A_BIST_CLK``, sit on one net,
+the output of the macro's own gate, so the BIST port has the same 1.0 ns
+lead as the functional port. Release 1.1 hung ``A_BIST_CLK`` on a leaf of
+the BIST controller and collars gate's tree instead, with no lead, where it
+arrived later than ``A_CLK`` at the slow corner. ECO 1 moved each pin onto
+its macro's ``A_CLK`` net.
 
 A stop that drives a spine segment and branches besides can stay over the
 slew limit at the x8 size. Such a stop takes the x16 cell.
@@ -552,7 +576,9 @@ macros and 5.1 to 5.4 ns for the 256-word ones, against 8.42 ns of the period
 before the 5% derate. Every macro's read data is therefore registered in a
 flop placed at its pins (``*_rdata_q``), with at most one 2:1 mux before it for
 a 256-word bank. Address, data and enables into a macro leave a register in the
-same region. Hold into the macros needs margin at the fast corner.
+same region. Hold into the macros needs margin at the fast corner. The same
+register takes the collar's reads in BIST, and that path has the functional
+read's budget, since both start at ``A_CLK``.
 
 
 Resets
@@ -622,10 +648,12 @@ full-load figure, and the decoder must not draw power while it waits.
 Gate (wrapped ``sg13g2_slgcp_1``)         Count      Open while
 ========================================= ========== ===========================================
 channel demodulator root                  4          the channel is receiving
-channel energy detector                   4          the channel is enabled
+channel energy detector                   4          a restart, or a sample of an enabled
+                                                     channel
 decoder root                              1          a block is queued or in progress
 SISO register groups, below the root      8 a lane   the group's step of the schedule
-macro clock                               11         a functional access
+macro clock (``A_CLK``, ``A_BIST_CLK``)   11         a functional access, or the collar owns
+                                                     the macro
 macro read register                       11         read data is due (function or BIST)
 BIST controller and collars               1          BIST runs
 register file configuration               1          a register write, or chip reset
@@ -646,16 +674,27 @@ unit is in reset, and their flops keep their own load condition, so a gated
 group loads in exactly the cycles that this condition selects. The ADC request
 toggle stays on ``adc_clk`` because it is the source of the crossing.
 
+Two rows changed in release 1.2. In 1.1 the energy detector's gate was open
+on every cycle of an enabled channel. The macro gate opened on a functional
+access alone and drove only ``A_CLK``, while ``A_BIST_CLK`` hung on the tree
+of the BIST controller and collars gate, which now clocks only the
+controller and the collars.
+
 Only the trunk up to the gates and 223 flops run ungated: the reset and
 crossing synchronizers, the ADC pad flops and word counter, the SPI shift
 domain (whose clock stops between transactions), and single control flops
 such as the gate enables and the ``irq`` output. Every gate's test enable is
-``scan_en``, so shift opens all of them.
+``scan_en``, so shift opens all of them, the macro gates included. The
+macros' enables are held low in test mode, so these edges start no access
+(see Test).
 
 The idle ratio is the power of the ``test=idle`` run divided by that of the
 ``test=workload`` run, taken over a whole block period of sustained
 four-channel traffic. The power-virus window is not used for it, because its
 decoder runs the whole time and would make the ratio look better than it is.
+In release 1.2 the four energy detectors are clocked once a sample period in
+idle instead of on every cycle. The idle power of 1.2 has not been measured
+yet.
 
 Static IR drop is at most 21.6 mV on each rail (2% of 1.08 V) under the
 ``test=virus`` run. There all four channels receive full-scale noise with
@@ -682,10 +721,12 @@ Scan
 Four balanced chains (``scan_in[3:0]`` to ``scan_out[3:0]``) cover every flop
 and are stitched by placement in the layout. In the routed chip of commit
 dc99fbd, chains 0 to 3 hold 3,441, 3,442, 3,441 and 3,442 flops
-(``build/layout/scan_chains.txt``). The RTL
+(``build/layout/scan_chains.txt``). ECO 1 adds no flop, and release 1.2
+keeps these chains. The RTL
 ties ``scan_out`` low and leaves ``scan_in`` unread. ``test_mode`` makes each
-``reset_sync`` output follow the ``rst_n`` pin and selects ``clk`` for the ADC
-and SPI domains. Shift runs at 25 MHz.
+``reset_sync`` output follow the ``rst_n`` pin, selects ``clk`` for the ADC
+and SPI domains and, like ``scan_en``, holds the macro enables low. Shift
+runs at 25 MHz.
 
 No chain ends on the first stage of a synchronizer. The MISO flop is the only
 one on the falling edge and must come ahead of every rising-edge flop of its
@@ -697,6 +738,28 @@ the crossings become paths within one clock. The shift mode's constraints
 therefore give ``scan_en`` no case value and carry none of the crossing
 exceptions, and those paths are timed for setup and hold at 25 MHz.
 
+Each SRAM wrapper drives its macro's ``A_MEN`` and ``A_BIST_MEN`` low while
+``scan_en`` or ``test_mode`` is high, whatever the request and collar flops
+hold. No macro is enabled from the start of shift through every capture to
+the end of the test, and a scan test leaves the macros' contents alone. The
+collar's ``A_BIST_EN`` moves with the shifted flops, but only while both
+enables are low. The ``test_mode`` term is needed for capture, where
+``scan_en`` is low and the collar flops still hold shifted data. The scan
+shift check samples the three pins of all 11 macros once a shift cycle and
+fails on an enable that is high or unknown, or on ``A_BIST_EN`` changing
+next to an enabled sample.
+
+The macros are still clocked in shift, because their gates take ``scan_en``
+as test enable like every other gate. They see the 25 MHz shift clock with
+both enables low, so an edge starts no access and only their clock input
+power remains. Shift power and IR drop have not been analysed for 1.1 or
+1.2 (design review, R26).
+
+Release 1.1 had no such block. There ``scan_en`` opened every macro gate in
+shift while the enables came straight from scan flops, so the macros were
+written at random as the chains shifted, and ``A_BIST_EN`` could change
+under an enable.
+
 Memory BIST
 -----------
 
@@ -706,6 +769,7 @@ counter, pattern and comparator, so only a narrow control and status bus
 crosses the die. Each collar keeps ``A_MEN`` and ``A_BIST_MEN`` low for one
 cycle on each side of a change of ``A_BIST_EN``, as the macro's data sheet
 requires, and holds the functional requests off while it owns the macro.
+The wrapper also holds both enables low in test mode (see Scan).
 
 ===== =================== ===== =================== ===== ==================
 Index Macro               Index Macro               Index Macro
@@ -721,6 +785,29 @@ held in soft reset. Otherwise the start is refused, because a collar taking a
 live macro would break the data sheet's access rule and overwrite blocks in
 use. When BIST ends, the half-full flags, the decoder queue and the slot state
 are cleared, and the frame-buffer window reads zero words while it runs.
+
+The controller and the collars run on the BIST controller and collars gate.
+The macro itself is clocked by its macro gate on both ports, because
+``A_BIST_CLK`` shares the ``A_CLK`` net, and that gate opens while the
+collar owns the macro. The collar's ``bist_owns`` rises a cycle before
+``A_BIST_EN``, so the gate is already open at the first BIST edge. A BIST
+read lands in the wrapper's read register (``*_rdata_q``), whose gate opens
+when read data is due from either port. The SRAM Liberty launches
+``A_DOUT`` from ``A_CLK`` alone, and in release 1.2 that is the edge that
+starts the read. The BIST read path is therefore timed from the clock that
+clocks it, with the macros' 1.0 ns lead of the clocking section, and
+sign-off checks it in the bist mode at both corners.
+
+The BIST port's inputs keep the hold buffers that the layout of 1.1 gave
+them for a clock without the lead. With the lead they only take setup, and
+the port's setup times are negative (design review, R25).
+
+Release 1.1 hung ``A_BIST_CLK`` on a leaf of the BIST controller and
+collars gate's tree, and the macro gate, which drives ``A_CLK``, stayed
+closed during BIST. Its BIST reads were timed from ``A_CLK``, a clock that
+did not run in BIST, while the clock that did run arrived later at the slow
+corner, so the timed path was not the real one. BIST passed in the netlist
+simulations of the 1.1 release run all the same.
 
 
 Pads
