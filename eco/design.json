@@ -92,7 +92,8 @@
    "+test=resets",
    "+test=reset_timing +verilator+rand+reset+2",
    "+test=errors",
-   "+test=matched"
+   "+test=matched",
+   "+test=scan_guard +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/specification.rst",

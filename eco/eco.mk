@@ -31,3 +31,35 @@ $(ECO_SRC)/applied.sha: $(ECO_BUILD)/src.sha
 # Synthesis of the patched copy, with the base's script and settings
 $(ECO_NETLIST): $(ECO_SRC)/applied.sha
 	$(MAKE) --no-print-directory -f flow/flow.mk BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" synth
+
+# Checks of the patched copy
+ECO_SIGNOFF_CONFIG = signoff/crowberry_rx_eco1.toml
+ECO_CHECKS_DIR = $(ECO_BUILD)/checks
+ECO_CHECKER = $(ECO_SRC)/tb/sram_enable_checker.sv
+
+.PHONY: eco-function eco-scan-guard eco-scan-guard-netlist
+
+# Sign-off's checks on the patched sources and the enable checkers on its RTL, as CI runs them
+eco-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory eco-scan-guard
+
+# Sign-off forbids a bench that reaches inside the design, so the checkers bound to the SRAM
+# macros run in a build of their own: the scan_guard and mbist runs, from X and random starts.
+eco-scan-guard: $(ECO_SRC)/applied.sha
+	@mkdir -p $(ECO_CHECKS_DIR)
+	tools/scan_guard.sh $(ECO_CHECKS_DIR)/scan_guard_rtl eco/design.json $(ECO_CHECKER) \
+	    > $(ECO_CHECKS_DIR)/scan_guard_rtl.txt 2>&1; status=$$?; \
+	cat $(ECO_CHECKS_DIR)/scan_guard_rtl.txt; exit $$status
+
+# The same on a netlist of the patched copy, the synthesized one by default. A random two-state
+# start of a netlist takes about six minutes a run, so netlists run from X unless told otherwise;
+# on the routed netlist the shifted data gives the random states.
+ECO_CHECK_NETLIST ?= $(ECO_NETLIST)
+ECO_NETLIST_STARTS ?= x
+
+eco-scan-guard-netlist: $(ECO_SRC)/applied.sha
+	@mkdir -p $(ECO_CHECKS_DIR)
+	STARTS="$(ECO_NETLIST_STARTS)" tools/scan_guard.sh $(ECO_CHECKS_DIR)/scan_guard_netlist eco/design.json $(ECO_CHECKER) $(ECO_CHECK_NETLIST) \
+	    > $(ECO_CHECKS_DIR)/scan_guard_netlist.txt 2>&1; status=$$?; \
+	cat $(ECO_CHECKS_DIR)/scan_guard_netlist.txt; exit $$status

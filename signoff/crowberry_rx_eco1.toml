@@ -1,0 +1,259 @@
+include = "signoff/crowberry_rx.limits.toml"
+name = "crowberry_rx-eco1"
+design = "eco/design.json"
+patience = 3
+
+# DRC decks
+# Whole runs leave out the kit's extra rules: their flat, single-thread part takes about three hours
+# on this chip. They run by hand, with --only drc and a copy of this file with the key set to true,
+# on the GDS of a candidate or release beside its whole run; the run record says on which GDS.
+[decks]
+extra_rules = false
+
+[files]
+synth = "build/eco/synth/crowberry_rx.v"
+def = "build/eco/final/crowberry_rx.def"
+gds = "build/eco/final/crowberry_rx.gds"
+
+# The routed chip of 1.1 is the start
+# The layout stages fill in except with the cells that the change removes.
+[frozen]
+start = "build/final/crowberry_rx.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = []
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Pad ring
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadIn.v"]
+lib = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+
+[[macro]]
+name = "sg13g2_IOPadOut16mA"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadOut16mA.v"]
+lib = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+
+[[macro]]
+name = "sg13g2_IOPadTriOut16mA"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadTriOut16mA.v"]
+lib = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+
+[[macro]]
+name = "sg13g2_IOPadVdd"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadVdd.v"]
+lib = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+
+[[macro]]
+name = "sg13g2_IOPadVss"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadVss.v"]
+lib = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+
+[[macro]]
+name = "sg13g2_IOPadIOVdd"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadIOVdd.v"]
+lib = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+
+[[macro]]
+name = "sg13g2_IOPadIOVss"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_IOPadIOVss.v"]
+lib = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_Corner.v"]
+
+[[macro]]
+name = "sg13g2_Filler200"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_Filler200.v"]
+
+[[macro]]
+name = "sg13g2_Filler1000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_Filler1000.v"]
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_Filler2000.v"]
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_Filler4000.v"]
+
+[[macro]]
+name = "sg13g2_Filler10000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tb/models/sg13g2_Filler10000.v"]
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+model = ["scripts/bondpad_70x70.v"]
+lib = { slow = "signoff/views/bondpad_70x70_slow.lib", typical = "signoff/views/bondpad_70x70_typ.lib", fast = "signoff/views/bondpad_70x70_fast.lib" }
+
+# Coverage
+[[coverage.exclude]]
+module = "decoder_output"
+text = ["default: state <= IDLE;"]
+reason = "state is only ever written with IDLE, WAIT_SLOT and RUN and resets to IDLE, so its fourth code never occurs and no input reaches the default arm"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Corners, with the pads' own views
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Output pads
+# The board's 8 pF lies above each output pad's Liberty max_capacitance (0.66 pF for the 4 mA
+# pad, 2.1 and 2.2 pF for the 16 mA ones) but inside its delay tables, which reach 10 pF (4 mA and
+# tri-state 16 mA) and 15 pF (16 mA). No core cell drives these pins, so the limit cannot be met.
+[[timing.macro_pin]]
+name = [
+    "u_pad_irq.u_cell/pad",
+    "u_pad_spi_miso.u_cell/pad",
+    "u_pad_scan_out_0.u_cell/pad",
+    "u_pad_scan_out_1.u_cell/pad",
+    "u_pad_scan_out_2.u_cell/pad",
+    "u_pad_scan_out_3.u_cell/pad",
+]
+reason = "pad outside pins drive the 8 pF board load, within the pads' delay tables"
+
+
+# Crossings
+# The shift mode's SDC holds rst_n at 1, so rst_n starts no crossing there and has no entry for it.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the chip reset is asserted asynchronously and released through a two-flop synchronizer in each of clk and adc_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc.request_toggle", "u_core.u_spi.req_toggle"]
+reason = "request toggles of the ADC frame and SPI request handshakes, taken by two-flop synchronizers in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_reset_sync.sync_stage2", "u_core.u_registers.adc_soft_reset"]
+reason = "the ADC capture's reset state into clk, and the ADC capture soft reset request into the adc_clk reset synchronizer, each a single flop output"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc.held_frame", "u_core.u_adc.held_error"]
+reason = "held for a whole frame; frame_q and frame_error load only on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.held_command", "u_core.u_spi.held_addr", "u_core.u_spi.held_wdata"]
+reason = "held from the request toggle until the clk side has taken them on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.read_hold"]
+to = ["u_core.u_spi.miso_shift"]
+reason = "loaded in clk at least 720 ns before the SPI shift register takes it at the last dummy or data bit, and held for 34.7 ns after (host unit bench, read_data_margins)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_core_reset_sync.sync_stage2"]
+reason = "the clk-domain chip reset also clears the SPI side's crossing state; it is released while spi_cs_n is high and SCK idle, which the interface requires for 200 ns after rst_n"
+
+# Hand-off views
+# The ECO's views go to views/eco1/ once its layout stages write them under build/eco/views; until
+# then there is nothing to compare, and a [[rebuilt]] entry whose committed files are missing fails.
+# [[rebuilt]]
+# committed = "views/eco1/crowberry_rx.lef"
+# built = "build/eco/views/crowberry_rx.lef"
+#
+# [[rebuilt]]
+# committed = "views/eco1/crowberry_rx_*.lib"
+# built = "build/eco/views/crowberry_rx_*.lib"
+#
+# [[rebuilt]]
+# committed = "views/eco1/crowberry_rx_*.sdc"
+# built = "build/eco/views/crowberry_rx_*.sdc"
+
+# Faults for the project's own checks
+# The layout checks (utilization, signal layers, TopMetal2 spacing, IR maps, idle ratio, four-state,
+# scan shift) get their faults here once the ECO's layout stages and their checks run on build/eco.
+# The RTL of 1.1 under the patched bench: its wrappers leave A_MEN and A_BIST_MEN open in shift
+# and capture, which the enable checkers bound to the macros must report.
+[[fault]]
+name = "enables_open_in_scan"
+build = "make eco-src && cp rtl/*.sv build/eco/src/rtl/"
+command = "make eco-scan-guard"
+says = "while scan_en is high"
+
+# A collar that raises A_BIST_MEN together with A_BIST_EN, against the data sheet's rule
+[[fault]]
+patch = "tests/faults/collar_enable_at_bist_en.patch"
+build = "make eco-src"
+command = "make eco-scan-guard"
+says = "with an enable high"
