@@ -52,6 +52,6 @@ signoff-function:
 early: $(LAYOUT_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def
 
-ci: model-check signoff-function place check-floorplan equivalence early
+ci: model-check signoff-function eco-function place check-floorplan equivalence early
 
 $(LAYOUT_DIR)/place.v: $(LAYOUT_DIR)/place.odb
