@@ -149,6 +149,7 @@ eco-release-views: eco-views
 # macro's enables low in shift (MACRO_GUARD), which 1.1 does not.
 ECO_SIGNOFF_CONFIG = signoff/crowberry_rx_eco1.toml
 ECO_SIGNOFF_DIR = $(BUILD)/signoff/crowberry_rx-eco1
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_CHECK_VARS = CHECKS_DIR=$(ECO_BUILD)/checks CHECK_DEF=$(ECO_FINAL_DEF) CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v \
 	TM2_SOURCE="--gds $(ECO_FINAL_GDS)" POWER_SPEF=$(ECO_VIEWS)/$(TOP)_typ.spef SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
 	SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt NETLIST=$(ECO_NETLIST) MACRO_GUARD=1 BIST_VIEWS_DIR=$(ECO_VIEWS)
@@ -174,3 +175,34 @@ $(ECO_BUILD)/crowberry_rx_final.png: $(ECO_FINAL_DEF) flow/picture.tcl
 doc/images/final_eco1.png: $(ECO_BUILD)/crowberry_rx_final.png
 	@mkdir -p $(dir $@)
 	convert $< -resize 800x800 -strip -colors 64 $@
+
+# Checks of the patched copy
+ECO_CHECKS_DIR = $(ECO_BUILD)/checks
+ECO_CHECKER = $(ECO_SRC)/tb/sram_enable_checker.sv
+
+.PHONY: eco-function eco-scan-guard eco-scan-guard-netlist
+
+# Sign-off's checks on the patched sources and the enable checkers on its RTL, as CI runs them
+eco-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory eco-scan-guard
+
+# Sign-off forbids a bench that reaches inside the design, so the checkers bound to the SRAM
+# macros run in a build of their own: the scan_guard and mbist runs, from X and random starts.
+eco-scan-guard: $(ECO_SRC)/applied.sha
+	@mkdir -p $(ECO_CHECKS_DIR)
+	tools/scan_guard.sh $(ECO_CHECKS_DIR)/scan_guard_rtl eco/design.json $(ECO_CHECKER) \
+	    > $(ECO_CHECKS_DIR)/scan_guard_rtl.txt 2>&1; status=$$?; \
+	cat $(ECO_CHECKS_DIR)/scan_guard_rtl.txt; exit $$status
+
+# The same on a netlist of the patched copy, the synthesized one by default. A random two-state
+# start of a netlist takes about six minutes a run, so netlists run from X unless told otherwise;
+# on the routed netlist the shifted data gives the random states.
+ECO_CHECK_NETLIST ?= $(ECO_NETLIST)
+ECO_NETLIST_STARTS ?= x
+
+eco-scan-guard-netlist: $(ECO_SRC)/applied.sha
+	@mkdir -p $(ECO_CHECKS_DIR)
+	STARTS="$(ECO_NETLIST_STARTS)" tools/scan_guard.sh $(ECO_CHECKS_DIR)/scan_guard_netlist eco/design.json $(ECO_CHECKER) $(ECO_CHECK_NETLIST) \
+	    > $(ECO_CHECKS_DIR)/scan_guard_netlist.txt 2>&1; status=$$?; \
+	cat $(ECO_CHECKS_DIR)/scan_guard_netlist.txt; exit $$status

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Prints the [frozen] except list of the ECO's sign-off configuration from the change stage's
-counts: every base cell that the change removed, and the fill cells, which are taken out before
-the new cells are placed and put in again after routing."""
+counts: every base cell that the change removed. Fill cells, which the change takes out and puts
+in again, are not counted by the check."""
 
 import argparse
 import re
@@ -19,7 +19,7 @@ for line in open(args.counts):
         removed.append(fields[1])
 if not removed:
     sys.exit('frozen_except: no removed cell in %s' % args.counts)
-names = ['FILLER_*'] + sorted(removed)
+names = sorted(removed)
 
 if args.check:
     text = open(args.check).read()

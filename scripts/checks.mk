@@ -40,7 +40,7 @@ own-checks:
 signoff: final gds views eco-gds eco-views
 	@mkdir -p $(BUILD)/logs; status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_base.log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_eco1.log 2>&1 & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
 	for level in base eco1; do echo "== sign-off of $$level"; tail -4 $(BUILD)/logs/signoff_$$level.log; done; \
 	$(checks_make) own-checks > $(BUILD)/logs/own_checks_base.log 2>&1 & base=$$!; \
