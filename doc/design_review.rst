@@ -353,9 +353,13 @@ cycle by cycle in shift, capture and BIST, and at the slow and fast corners.
        changes in shift and capture only under that block, and in the
        application only by the collar's own sequence.
      - the patched testbench's ``scan_guard`` run (random start state,
-       shift bursts with capture edges) on the RTL and both netlists, the scan
-       shift check on the ECO's netlist
-     - patch written
+       shift bursts with capture edges) with the SRAM enable checkers bound to
+       every macro (``make eco-scan-guard`` on the RTL,
+       ``make eco-scan-guard-netlist`` on both netlists), the scan shift check
+       on the ECO's netlist
+     - bench written: passes on the patched RTL and its synthesized netlist,
+       fails on the RTL and the routed netlist of 1.1 (run record "ECO 1
+       bench: scan_guard and the SRAM enable checkers")
    * - R23
      - Moving ``A_BIST_CLK`` onto the ``A_CLK`` net without touching the
        gate's enable stops BIST. The macro gate opens on ``req && !bist_owns``,
