@@ -49,6 +49,8 @@ patched RTL, sign-off bench (9 runs)            ``--only lock,        pass,
 patched RTL, 2 runs from 4 starts               ``make                pass,
                                                 eco-scan-guard``      37 s
 patched RTL, synthesized (``build/eco/synth``)  netlist check from X  pass, 9 s
+patched RTL, synthesized                        ``scan_guard`` from   pass,
+                                                random start 1        394 s
 1.1 RTL                                         ``make                fail
                                                 eco-scan-guard``
 1.1 routed netlist (``build/final``)            netlist check from X  fail
@@ -72,10 +74,27 @@ the patched one (``enables_open_in_scan``), and a collar that raises
     pass enables_open_in_scan: the command exited with 2 and printed 'while scan_en is high'
     pass collar_enable_at_bist_en: the command exited with 2 and printed 'with an enable high'
 
+Sign-off on the patched copy
+----------------------------
+
+``signoff run signoff/crowberry_rx_eco1.toml --only mutants,coverage`` on the
+patched copy passed in 2,522 s on four cores, so CI leaves both out for the ECO:
+
+==========  ==================================================
+Check       Result
+==========  ==================================================
+coverage    lines 100% (1,707), branches 99.862% (725 of 726)
+mutants     27 of 30 caught, control 15 of 20 (8 survivors)
+==========  ==================================================
+
+``make eco-function`` (lock, design and bench of the ECO's configuration, then
+``make eco-scan-guard``) passed in 151 s on a fresh clone. Added to the 996 s
+of the last full CI run, that gives about 1,150 s.
+
 Not run
 -------
 
 The ECO has no routed netlist yet, so sign-off's gate simulations and the
 checker on the ECO's routed netlist, with real chains, are still to run. The
 random two-state starts take about six minutes a run on a netlist, so the
-netlists ran from X alone.
+netlists ran from X, and the synthesized one once from a random start.
