@@ -156,11 +156,16 @@ ECO_CHECK_VARS = CHECKS_DIR=$(ECO_BUILD)/checks CHECK_DEF=$(ECO_FINAL_DEF) CHECK
 
 .PHONY: eco-own-checks eco-equivalence
 
-# The BIST read paths of both layouts are a report for the record, before and after the ECO.
+# The BIST read paths of both layouts are a report for the record, before and after the ECO. The
+# SRAM enable checkers run on the patched RTL, the synthesized netlist and the ECO's final netlist.
 eco-own-checks:
 	@status=0; RTL_DIR=$(ECO_SRC)/rtl $(checks_make) own-checks $(ECO_CHECK_VARS) || status=1; \
 	$(checks_make) bist-read-paths || status=1; \
-	$(checks_make) bist-read-paths $(ECO_CHECK_VARS) || status=1; exit $$status
+	$(checks_make) bist-read-paths $(ECO_CHECK_VARS) || status=1; \
+	$(checks_make) eco-scan-guard || status=1; \
+	$(checks_make) eco-scan-guard-netlist || status=1; \
+	$(checks_make) eco-scan-guard-netlist ECO_CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v ECO_CHECKS_DIR=$(ECO_CHECKS_DIR)/final || status=1; \
+	exit $$status
 
 # The ECO's final netlist against the patched RTL, in functional mode
 eco-equivalence: $(ECO_FINAL_DEF)
