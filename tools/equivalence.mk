@@ -19,6 +19,9 @@ EQUIV_WALL_S ?= 900
 EQUIV_RSS_GB ?= 16
 EQUIV_DIR = $(BUILD)/equivalence
 
+# Optional edit of both copies, run as EQUIV_EDIT REFERENCE NETLIST once both are written
+EQUIV_EDIT ?=
+
 # eqcheck refuses paths through a symbolic link (build/ is one) and inputs in its own working
 # folder, so it runs in the resolved folder and every input is copied one folder below it.
 equiv_run = $(shell realpath -m $(EQUIV_DIR))
@@ -73,6 +76,7 @@ equivalence: $(EQUIV_NETLIST)
 	$(if $(equiv_scan),$(equiv_hold_scan_enable))
 	$(if $(equiv_scan),$(foreach port,$(EQUIV_SCAN_OUT),$(equiv_tie_scan_pads)))
 	cp -rl $(EQUIV_STAGES) $(equiv_inputs)/stages 2>/dev/null || cp -r $(EQUIV_STAGES) $(equiv_inputs)/stages
+	$(if $(EQUIV_EDIT),$(EQUIV_EDIT) $(equiv_inputs)/reference.v $(equiv_inputs)/netlist.v)
 
 # Job
 # Registers are free (mode replace), because synthesis removes register bits that nothing reads
