@@ -162,3 +162,19 @@ eco-own-checks:
 eco-equivalence: $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages \
 	    EQUIV_DIR=$(ECO_BUILD)/equivalence RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) equivalence
+
+# The ECO's final netlist against the RTL of 1.1, in functional mode
+# Every changed endpoint of the plan is driven from a new top-level input in both designs, so the
+# rest of the chip is proved unchanged. The energy gates stay connected, because their registers
+# have to load on exactly the edges on which they loaded in 1.1, and those registers are brought
+# out to new outputs so that every value they take is compared.
+ECO_UNCHANGED_DIR = $(ECO_BUILD)/unchanged
+ECO_KEPT_ENDPOINTS = *.u_energy_gate.u_cell
+ECO_CUT = $(PYTHON) eco/cut_endpoints.py --plan $(ECO_PLAN) --top $(TOP) --observe \
+	$(foreach pattern,$(ECO_KEPT_ENDPOINTS),--keep '$(pattern)') --list $(ECO_UNCHANGED_DIR)/endpoints.txt
+
+.PHONY: eco-unchanged
+
+eco-unchanged: $(ECO_FINAL_DEF) $(ECO_PLAN)
+	$(MAKE) --no-print-directory EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_DIR=$(ECO_UNCHANGED_DIR) \
+	    EQUIV_EDIT="$(ECO_CUT)" equivalence
