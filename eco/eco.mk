@@ -162,6 +162,7 @@ eco-own-checks:
 	@status=0; RTL_DIR=$(ECO_SRC)/rtl $(checks_make) own-checks $(ECO_CHECK_VARS) || status=1; \
 	$(checks_make) bist-read-paths || status=1; \
 	$(checks_make) bist-read-paths $(ECO_CHECK_VARS) || status=1; \
+	$(checks_make) eco-unchanged || status=1; \
 	$(checks_make) eco-scan-guard || status=1; \
 	$(checks_make) eco-scan-guard-netlist || status=1; \
 	$(checks_make) eco-scan-guard-netlist ECO_CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v ECO_CHECKS_DIR=$(ECO_CHECKS_DIR)/final || status=1; \
@@ -211,3 +212,19 @@ eco-scan-guard-netlist: $(ECO_SRC)/applied.sha
 	STARTS="$(ECO_NETLIST_STARTS)" tools/scan_guard.sh $(ECO_CHECKS_DIR)/scan_guard_netlist eco/design.json $(ECO_CHECKER) $(ECO_CHECK_NETLIST) \
 	    > $(ECO_CHECKS_DIR)/scan_guard_netlist.txt 2>&1; status=$$?; \
 	cat $(ECO_CHECKS_DIR)/scan_guard_netlist.txt; exit $$status
+
+# The ECO's final netlist against the RTL of 1.1, in functional mode
+# Every changed endpoint of the plan is driven from a new top-level input in both designs, so the
+# rest of the chip is proved unchanged. The energy gates stay connected, because their registers
+# have to load on exactly the edges on which they loaded in 1.1, and those registers are brought
+# out to new outputs so that every value they take is compared.
+ECO_UNCHANGED_DIR = $(ECO_BUILD)/unchanged
+ECO_KEPT_ENDPOINTS = *.u_energy_gate.u_cell
+ECO_CUT = $(PYTHON) eco/cut_endpoints.py --plan $(ECO_PLAN) --top $(TOP) --observe \
+	$(foreach pattern,$(ECO_KEPT_ENDPOINTS),--keep '$(pattern)') --list $(ECO_UNCHANGED_DIR)/endpoints.txt
+
+.PHONY: eco-unchanged
+
+eco-unchanged: $(ECO_FINAL_DEF) $(ECO_PLAN)
+	$(MAKE) --no-print-directory EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_DIR=$(ECO_UNCHANGED_DIR) \
+	    EQUIV_EDIT="$(ECO_CUT)" equivalence
