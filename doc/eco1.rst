@@ -154,7 +154,14 @@ Checks of the change
 ``make eco-equivalence`` proves the final netlist of the ECO equal to the
 patched RTL in the functional mode (``scan_en`` and ``test_mode`` held at 0).
 The same check against the RTL of 1.1 fails, as it must, and names exactly
-the 48 endpoints of the plan as the points that differ.
+the 48 endpoints of the plan as the points that differ, but leaves the rest
+undecided. ``make eco-unchanged`` settles the rest: it cuts the 44 macro pins
+and macro gate enables of the plan in both designs, drives each from an input
+of its own, and proves the ECO's final netlist equal to the RTL of 1.1
+everywhere else. The four energy gates stay connected, and the detectors'
+``average`` registers are brought out and compared at every value, so they
+load on exactly the edges on which they loaded in 1.1
+(``runs/2026-12-26-eco1-unchanged.rst``).
 
 ``make bist-read-paths`` reports, for each macro, the worst path from
 ``A_DOUT`` into its read register in the bist mode, with the latency of
