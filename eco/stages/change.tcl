@@ -36,6 +36,7 @@ proc equivalent_nets {net} {
             if {![$term isInputSignal]} continue
             set inst [$term getInst]
             if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            if {[string match eco1_* [$inst getName]]} continue
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [lsearch -exact $found [$out getNet]] < 0} {
                     lappend found [$out getNet]
@@ -54,6 +55,29 @@ proc net_driver_xy {net} {
         }
     }
     return {}
+}
+
+proc from_pad {net} {
+    for {set step 0} {$step < 60} {incr step} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_IOPad* $master]} {
+            return 1
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
 }
 
 proc leaf_net {leaf x y {owner ""}} {
@@ -95,8 +119,27 @@ proc leaf_net {leaf x y {owner ""}} {
             set best_distance $distance
         }
     }
+
+    # A test input (scan_en, test_mode) reaches the wrappers only through the weak buffers of its
+    # pad's tree, far from the new loads, and a new load at the end of such a wire read 3.0 ns of
+    # slew at the slow corner against the 2.5 ns limit. Timing repair does not see these nets, which
+    # are constant in every timed mode, so such a leaf gets a tap buffer beside its driver.
+    global dbu db added gate_xy tap_reach
+    if {$best_distance > $tap_reach && [from_pad $best]} {
+        set name "eco1_tap_[llength $added]"
+        set tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+        [$tap findITerm A] connect $best
+        set tapped [odb::dbNet_create $block "${name}_X"]
+        [$tap findITerm X] connect $tapped
+        lappend added $tap
+        dict set gate_xy $name [net_driver_xy $best]
+        puts [format "ECO: tap %s on %s, whose driver is %.0f um from the loads" $name [$best getName] \
+            [expr {$best_distance / double($dbu)}]]
+        return $tapped
+    }
     return $best
 }
+set tap_reach [expr {150 * $dbu}]
 
 # Where each group of endpoints lies
 proc endpoint_term {endpoint} {
