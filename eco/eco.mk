@@ -146,13 +146,16 @@ eco-release-views: eco-views
 
 # Sign-off configuration and own checks of the ECO's layout
 # The scan chains are the base's, since the ECO adds no flop. The scan shift check also holds every
-# macro's enables low in shift (MACRO_GUARD), which 1.1 does not.
+# macro's enables low in shift (MACRO_GUARD), which 1.1 does not. The utilization window is the
+# target of the design at freeze, and the frozen check holds the outline, so the ECO's figure is
+# given beside that of 1.1's routed chip, which the window judges.
 ECO_SIGNOFF_CONFIG = signoff/crowberry_rx_eco1.toml
 ECO_SIGNOFF_DIR = $(BUILD)/signoff/crowberry_rx-eco1
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_CHECK_VARS = CHECKS_DIR=$(ECO_BUILD)/checks CHECK_DEF=$(ECO_FINAL_DEF) CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v \
 	TM2_SOURCE="--gds $(ECO_FINAL_GDS)" POWER_SPEF=$(ECO_VIEWS)/$(TOP)_typ.spef SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
-	SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt NETLIST=$(ECO_NETLIST) MACRO_GUARD=1 BIST_VIEWS_DIR=$(ECO_VIEWS)
+	SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt NETLIST=$(ECO_NETLIST) MACRO_GUARD=1 BIST_VIEWS_DIR=$(ECO_VIEWS) \
+	UTILIZATION_START=$(FINAL_DEF)
 
 .PHONY: eco-own-checks eco-equivalence
 

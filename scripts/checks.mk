@@ -50,10 +50,13 @@ signoff: final gds views eco-gds eco-views
 	exit $$status
 
 # Utilization
+# After an ECO, UTILIZATION_START names the layout at freeze, which the window judges.
+UTILIZATION_START ?=
+
 utilization:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
-	    --out $(CHECKS_DIR)/utilization.txt
+	    $(if $(UTILIZATION_START),--start $(UTILIZATION_START)) --out $(CHECKS_DIR)/utilization.txt
 
 # Signal wiring on Metal1 to Metal5
 # Stands in for sign-off's top-layer item, which also counts the bond pads' own TopMetal2 metal.

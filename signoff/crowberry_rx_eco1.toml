@@ -326,10 +326,10 @@ command = "make scan-shift CHECKS_DIR=build/eco/checks SCAN_NETLIST=build/eco/fi
 says = "scan_shift: FAIL"
 needs = ["build/final/crowberry_rx.v", "build/eco/final/crowberry_rx.v", "build/layout/scan_chains.txt"]
 
-# The placed DEF of 1.1 in place of the ECO's final one lacks the clock tree and repair buffers
+# The placed DEF of 1.1 in place of its routed one, which the window judges beside the ECO's
 [[fault]]
 name = "eco_utilization_before_tree"
-build = "cp build/layout/place.def build/eco/final/crowberry_rx.def"
-command = "make utilization CHECK_DEF=build/eco/final/crowberry_rx.def CHECKS_DIR=build/eco/checks"
+build = "cp build/layout/place.def build/final/crowberry_rx.def"
+command = "make utilization CHECK_DEF=build/eco/final/crowberry_rx.def UTILIZATION_START=build/final/crowberry_rx.def CHECKS_DIR=build/eco/checks"
 says = "utilization: FAIL"
-needs = ["build/layout/place.def", "build/eco/final/crowberry_rx.def"]
+needs = ["build/layout/place.def", "build/final/crowberry_rx.def", "build/eco/final/crowberry_rx.def"]
