@@ -19,7 +19,7 @@ gds = "build/eco/final/crowberry_rx.gds"
 [frozen]
 start = "build/final/crowberry_rx.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the change stage removes the gates, buffers and hold cells of 1.1 whose outputs the changed endpoints no longer read (eco/frozen_except.py lists them from the stage's counts)"
+reason = "the change stage removes the gates and buffers of 1.1 whose outputs the changed endpoints no longer read (eco/frozen_except.py lists them from the stage's counts)"
 except = [
     "_063899_",
     "_063952_",
@@ -32,38 +32,6 @@ except = [
     "_083726_",
     "_084401_",
     "_091618_",
-    "hold21566",
-    "hold21755",
-    "hold21947",
-    "hold21948",
-    "hold22108",
-    "hold22137",
-    "hold22729",
-    "hold22730",
-    "hold22731",
-    "hold22743",
-    "hold22749",
-    "hold22751",
-    "hold22756",
-    "hold24090",
-    "hold24102",
-    "hold24500",
-    "hold24504",
-    "hold24934",
-    "hold25507",
-    "hold25622",
-    "hold25623",
-    "hold25631",
-    "hold25656",
-    "hold25918",
-    "hold25984",
-    "hold26080",
-    "hold26156",
-    "hold26199",
-    "hold26334",
-    "hold26344",
-    "hold26630",
-    "hold26764",
     "macro_clock_buffer18739",
     "macro_clock_buffer18740",
     "macro_clock_buffer18741",
@@ -71,11 +39,6 @@ except = [
     "macro_clock_buffer18743",
     "macro_clock_buffer18744",
     "rebuffer11136",
-    "rebuffer12041",
-    "rebuffer12051",
-    "rebuffer12482",
-    "rebuffer16584",
-    "rebuffer16595",
     "rebuffer8981",
     "remap20179",
     "remap20180",

@@ -27,20 +27,33 @@ proc term_xy {term} {
 # A leaf is a named cell's output or a gate that the base already has. Buffer trees hang below
 # many leaves (scan_en, test_mode, clock gates), so the leaf's signal is taken from the buffered
 # net nearest to the cells that read it, or from a net that already reaches the same instance.
+# Nets that carry the same signal: the net itself and those behind buffers or inverter pairs
 proc equivalent_nets {net} {
     set found [list $net]
-    set queue [list $net]
-    while {[llength $queue] && [llength $found] < 4000} {
-        set queue [lassign $queue current]
+    set seen [dict create $net 0]
+    set queue [list [list $net 0]]
+    while {[llength $queue] && [dict size $seen] < 8000} {
+        set queue [lassign $queue entry]
+        lassign $entry current inverted
         foreach term [$current getITerms] {
             if {![$term isInputSignal]} continue
             set inst [$term getInst]
-            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set master [[$inst getMaster] getName]
             if {[string match eco1_* [$inst getName]]} continue
+            if {[string match sg13g2_buf_* $master]} {
+                set flip $inverted
+            } elseif {[string match sg13g2_inv_* $master]} {
+                set flip [expr {!$inverted}]
+            } else {
+                continue
+            }
             foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [lsearch -exact $found [$out getNet]] < 0} {
-                    lappend found [$out getNet]
-                    lappend queue [$out getNet]
+                set next [$out getNet]
+                if {![$out isOutputSignal] || $next eq "NULL" || [dict exists $seen $next]} continue
+                dict set seen $next $flip
+                lappend queue [list $next $flip]
+                if {!$flip} {
+                    lappend found $next
                 }
             }
         }
@@ -127,7 +140,7 @@ proc leaf_net {leaf x y {owner ""}} {
     global dbu db added gate_xy tap_reach
     if {$best_distance > $tap_reach && [from_pad $best]} {
         set name "eco1_tap_[llength $added]"
-        set tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+        set tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
         [$tap findITerm A] connect $best
         set tapped [odb::dbNet_create $block "${name}_X"]
         [$tap findITerm X] connect $tapped
@@ -220,6 +233,36 @@ foreach endpoint [dict get $plan endpoints] {
     set net [resolve_net [dict get $endpoint net] $x $y $inst]
     set old [$term getNet]
     if {$old eq $net} continue
+
+    # A chain of hold cells or buffers that serves this pin alone stays, and the new net drives
+    # its head, so that the hold fixed in 1.1 is kept. Clock pins move onto their new net as they
+    # are, since A_BIST_CLK must share the net of A_CLK.
+    if {$old ne "NULL" && [$old getSigType] ne "CLOCK"} {
+        set head ""
+        set current $old
+        while {[llength [$current getITerms]] == 2 && ![llength [$current getBTerms]]} {
+            set driver ""
+            foreach other [$current getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} break
+            set head $driver
+            set current [[$driver findITerm A] getNet]
+            if {$current eq "NULL"} break
+        }
+        if {$head ne "" && $current ne "NULL"} {
+            set head_input [$head findITerm A]
+            $head_input disconnect
+            lappend touched_nets $current
+            lappend moved_from $current
+            $head_input connect $net
+            puts [format "ECO: %s/%s keeps its chain from %s, now driven by %s" [$inst getName] \
+                [[$term getMTerm] getName] [$head getName] [$net getName]]
+            continue
+        }
+    }
     if {$old ne "NULL"} {
         $term disconnect
         lappend touched_nets $old

@@ -13,9 +13,10 @@ extract_for_timing $platform/rcx_patterns.rules
 puts "Before repair"
 report_scenes
 
-# Repair with the route stage's margins
-# The removed hold chains on the macro enables leave those pins short of hold, and the new gates
-# sit up to 70 um from the pins they drive. Cells of the base that meet the margins are left alone.
+# Repair with the route stage's setup margin and no hold margin
+# A hold margin would also buffer paths of 1.1 that meet hold by less than the margin in this
+# extraction (0.02 ns put 74 buffers, nearly all on scan inputs of 1.1's registers), and the
+# routed chip of 1.1 already holds at sign-off. The ECO's own paths are reported below.
 # Cells of the base may neither be resized nor moved, so they are held as they are, and only the
 # ECO's own gates and the buffers that repair adds can change.
 remove_fillers
@@ -29,7 +30,7 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells eco1_*]
-repair_routed $platform/rcx_patterns.rules 0.15 0.02 Metal5
+repair_routed $platform/rcx_patterns.rules 0.15 0.0 Metal5
 unset_dont_touch [get_cells *]
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -46,6 +47,10 @@ extract_for_timing $platform/rcx_patterns.rules
 puts "After repair"
 report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+foreach scene {func_fast func_slow shift_fast} {
+    puts "Hold into the changed endpoints, scene $scene"
+    report_checks -scenes $scene -path_delay min -through [get_nets eco1_*] -group_path_count 5 -format end -digits 3
+}
 report_design_area
 
 save_stage repair
