@@ -101,51 +101,64 @@ Stages
 ``make eco-change`` (``eco/stages/change.tcl``)
   Reads the routed database of 1.1, removes the fill cells and opens an
   incremental global route. The new gates are created, each leaf signal is
-  taken from the buffered net nearest to the wrapper (or from the net that
-  already reaches the same macro, which puts ``A_BIST_CLK`` on the ``A_CLK``
-  leaf net of its macro), and the endpoints move to their new nets. Gates,
-  buffers and hold cells whose outputs nothing reads any more are removed,
-  down to the named cells. The new cells are placed in free sites by
-  detailed placement with every other cell locked, every net whose pins
-  changed is routed again, and fill cells go back in.
+  taken from the net nearest to the wrapper among those that carry it behind
+  buffers or inverter pairs (or from the net that already reaches the same
+  macro, which puts ``A_BIST_CLK`` on the ``A_CLK`` leaf net of its macro),
+  and the endpoints move to their new nets. Where a chain of hold cells or
+  buffers of 1.1 served an endpoint alone, the chain stays and the new net
+  drives its head, so the hold fixed in 1.1 is kept. A leaf of ``scan_en`` or
+  ``test_mode`` whose nearest driver lies over 150 um from the loads gets a
+  tap buffer (x4) beside that driver. These nets are constant in every timed
+  mode, so timing repair leaves them alone, and the first whole run of the
+  ECO (commit 0028c7a) read 3.03 ns of slew at six new gate inputs at the end
+  of such wires, against the 2.5 ns limit. Gates and buffers whose outputs
+  nothing reads any more are removed, down to the named cells. The new cells
+  are placed in free sites by detailed placement with every other cell
+  locked, every net whose pins changed is routed again, and fill cells go back
+  in.
 
 ``make eco-repair`` (``eco/stages/repair.tcl``)
   Timing on extracted wires in the func and shift scenes at the slow and
   fast corners, then repair with the route stage's setup margin (0.15 ns) and
-  a hold margin of 0.02 ns. Every cell of 1.1 is held against resizing and
-  movement, so only the ECO's gates and the buffers that repair adds change.
+  no hold margin. Every cell of 1.1 is held against resizing and movement, so
+  only the ECO's gates and the buffers that repair adds change. A hold margin
+  of 0.02 ns (commit b21167e) also buffered 1.1's own paths that meet hold by
+  less than that in this extraction, 74 buffers nearly all on scan inputs,
+  although 1.1 holds at sign-off, so the margin was dropped and the hold of
+  the changed endpoints is reported instead.
 
 ``make eco-final eco-gds eco-views``
   Final database and netlists, GDS with the base's seal ring, fill and the
   hand-off views, with the base's scripts and the ECO's folders.
 
 Counts of ``make eco-change eco-repair`` with ``THREADS=8`` on commit
-0028c7a:
+b75a401, and on b21167e, the layout of the ECO's whole run:
 
-=============================================  =========
-Item                                           Count
-=============================================  =========
-gates added by the change                      72
-cells of 1.1 removed                           58
-nets routed again by the change                175
-hold buffers added by repair                   82
-slew and load buffers added by repair          8
-cells of 1.1 resized or moved                  0
-new cells placed, median distance from aim     34 um
-new cells placed, largest distance from aim    60 um
-router violations after detailed routing       0
-=============================================  =========
+=============================================  ==========  ==========
+Item                                           b75a401     b21167e
+=============================================  ==========  ==========
+gates added by the change                      72          72
+tap buffers added by the change                12          23
+cells of 1.1 removed                           21          58
+nets routed again by the change                198         193
+hold buffers added by repair                   27          90
+slew and load buffers added by repair          4           4
+cells of 1.1 resized or moved                  0           0
+new gates placed, median distance from aim     38 um       34 um
+new gates placed, largest distance from aim    72 um       60 um
+router violations after detailed routing       0           0
+sign-off frozen: cells added, removed          115, 21     189, 58
+worst clk hold before repair, slow corner      -0.086 ns   -0.389 ns
+=============================================  ==========  ==========
 
-The 58 removed cells are 18 hold delay cells and 26 buffers that drove the
-old enables and the old ``A_BIST_CLK`` leaves, and 14 gates of the old
-enables. The frozen check lists them under ``except``, and
-``eco/frozen_except.py --check`` holds that list to the stage's counts.
-
-Before repair, the removed hold cells left the new ``A_MEN`` and
-``A_BIST_MEN`` paths short of the macros' 1.06 ns hold by up to 0.40 ns at
-the slow corner. After repair the stage's own extraction gives, for clk in the
-functional mode, hold +0.331 ns at the slow corner and +0.107 ns at the fast
-one and setup +0.843 ns, with the shift mode at least as good.
+The 21 removed cells are 14 gates of the old enables and seven buffers, six
+of them the old ``A_BIST_CLK`` leaf drivers. The frozen check lists them under
+``except``, and ``eco/frozen_except.py --check`` holds that list to the
+stage's counts. After repair the stage's own extraction gives, for clk in
+the functional mode, hold +0.320 ns at the slow corner and +0.107 ns at the
+fast one and setup +0.843 ns. Sign-off on this layout (``--only
+frozen,equiv,electrical,slack,clocks,routing``) passed every item, with setup
++0.620 ns and hold +0.093 ns.
 
 
 Checks of the change
@@ -170,18 +183,18 @@ separate nets, and ``A_BIST_CLK`` arrives 0.46 to 0.98 ns after ``A_CLK`` at
 the slow corner, so the timed path starts at a clock edge that does not clock
 the read. On the ECO's layout the two pins are on one net in all 11 macros.
 Worst setup slack at the slow corner and hold slack at the fast corner, with
-the views' parasitics (``make views`` and ``make eco-views`` on commit
-0028c7a):
+the views' parasitics (``make views`` on 1.1's layout, ``make eco-views`` on
+the layout of b75a401):
 
 ==========  =====================  =====================  ==================
 Type        1.1, from ``A_CLK``    1.1, moved to          1.2, from
             (setup / hold, ns)     ``A_BIST_CLK``,        ``A_CLK`` =
                                    estimate               ``A_BIST_CLK``
 ==========  =====================  =====================  ==================
-512x64      2.030 / 1.807          1.217 / 1.928          2.005 / 1.818
-512x32      2.234 / 1.770          1.351 / 2.022          2.185 / 1.782
-256x48      2.497 / 1.356          1.649 / 1.475          2.507 / 1.364
-256x32      3.002 / 1.309          2.055 / 1.502          2.983 / 1.311
+512x64      2.030 / 1.807          1.217 / 1.928          1.992 / 1.819
+512x32      2.234 / 1.770          1.351 / 2.022          2.186 / 1.782
+256x48      2.497 / 1.356          1.649 / 1.475          2.501 / 1.365
+256x32      3.002 / 1.309          2.055 / 1.502          2.982 / 1.315
 ==========  =====================  =====================  ==================
 
 The estimate moves the launch by the latency difference and keeps the
@@ -191,4 +204,5 @@ about 0.45 ns lower still.
 The scan shift check (``make scan-shift MACRO_GUARD=1``) binds a guard to every
 macro while random data shifts through all four chains. On the netlist of 1.1
 it fails (15,157 samples with an enable high and 10,509 of 12,123
-``A_BIST_EN`` changes under an enable), and on the ECO's netlist it passes.
+``A_BIST_EN`` changes under an enable), and on the ECO's netlist it passes
+(0 samples with an enable high, 12,123 changes, none under an enable).

@@ -37,6 +37,14 @@ File                            Contents                                        
 ``crowberry_rx.sha256``         SHA-256 of every file above                        ``views/``
 =============================== ================================================== ====================
 
+Release 1.1 is the released chip, and its views in ``views/`` are the ones to
+take. Release 1.2, ECO 1 on that chip (``doc/eco1.rst``), is not released
+yet. Its views have the same files and names, are written by ``make
+eco-views`` into ``build/eco/views`` and copied by ``make eco-release-views``
+into ``views/eco1/`` with their checksums, and sign-off holds them to the
+ECO's build. Pins, pads, port timing and registers are those of 1.1; the
+views differ in the timing figures and in the netlist and layout inside.
+
 The SPEF of the slow and fast corners is the one extraction of the final
 layout with its capacitance scaled by 1.12 and 0.88, because the kit's
 extraction rules have one nominal model. Resistance is nominal in all three.
