@@ -262,8 +262,10 @@ kit's Liberty files at the slow (1.08 V, 125 C) and fast corners.
        ``A_BIST_CLK`` on the ``A_CLK`` net of its macro, whose gate opens for
        functional access or while the collar owns the macro (R23).
      - memory BIST of all 11 macros in the netlist simulations of sign-off,
-       sign-off slack in the bist mode, the BIST read path record of 1.2
-     - fixed in ECO 1, to be shown on its layout
+       sign-off slack in the bist mode, the BIST read path report
+       (``make bist-read-paths``) on both layouts
+     - fixed in ECO 1: both pins on one net in all 11 macros, slack 57 of 57
+       in the ECO's whole run of b21167e (``runs/2026-12-26-eco1.rst``)
    * - R16
      - Every input pad of the kit gives a falling edge of 0.208 ns at ``p2c``
        at the slow corner, whatever its load, so the first trunk stop and the
@@ -303,7 +305,8 @@ kit's Liberty files at the slow (1.08 V, 125 C) and fast corners.
        ``A_BIST_MEN`` low while ``scan_en`` or ``test_mode`` is high (R22).
      - the patched testbench's ``scan_guard`` run on the RTL and both
        netlists, the scan shift check on the ECO's netlist
-     - fixed in ECO 1, to be shown on its netlist
+     - fixed in ECO 1: the scan shift check with the macro guard passes on
+       the ECO's netlist and fails on 1.1's (``runs/2026-12-26-eco1.rst``)
    * - R20
      - The energy detector's gate is open on all 32 cycles of a sample
        period, while its registers load once.
@@ -311,7 +314,8 @@ kit's Liberty files at the slow (1.08 V, 125 C) and fast corners.
      - None in 1.1, because the RTL is frozen. ECO 1 opens the gate only on
        a restart or on a valid sample of an enabled channel (R24).
      - equivalence of the detector's registers, idle power run
-     - fixed in ECO 1, to be shown on its layout
+     - fixed in ECO 1: the detectors' registers load on the edges of 1.1
+       (``make eco-unchanged``), idle cell power 1.621 mW (1.950 mW in 1.1)
    * - R21
      - The core, rounded down to 591 rows, gives 52.13% utilization before
        the new trunk's cells.
@@ -371,7 +375,9 @@ cycle by cycle in shift, capture and BIST, and at the slow and fast corners.
        gate is already open at the first BIST edge.
      - ``+test=mbist`` on the RTL and in the netlist simulations of sign-off,
        ``make mbist-fault`` on the ECO's netlist
-     - patch written
+     - passes: ``make mbist-fault`` and the enable checkers' ``mbist`` run on
+       the ECO's final netlist, and BIST in the whole run's netlist simulations
+       (``runs/2026-12-26-eco1.rst``)
    * - R24
      - Opening the energy gate on ``sample_valid`` alone breaks restart. When
        a channel is enabled again the detector clears on ``restart``, which
@@ -384,7 +390,7 @@ cycle by cycle in shift, capture and BIST, and at the slow and fast corners.
        load on exactly the edges on which they loaded in 1.1.
      - equivalence of the patched netlist with the patched RTL, and of the
        detector's next states with 1.1's
-     - patch written
+     - passes: ``make eco-unchanged`` (``runs/2026-12-26-eco1-unchanged.rst``)
    * - R25
      - The BIST port inputs of 1.1 carry hold buffers sized for the BIST
        gate's leaf, which has no lead. On the macro's own leaf they see the
@@ -395,7 +401,8 @@ cycle by cycle in shift, capture and BIST, and at the slow and fast corners.
        5 ns to spare, so the buffers stay and the ECO reroutes only what it
        changes.
      - sign-off setup and hold in the bist mode at both corners
-     - open until the ECO's sign-off run
+     - passes: slack 57 of 57 with the bist mode at both corners in the ECO's
+       whole run of b21167e
    * - R26
      - The macro gates still open on ``scan_en``, so in shift the 11 macros
        are clocked at 25 MHz with both enables low. Shift power and drop are

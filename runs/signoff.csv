@@ -17,3 +17,21 @@ crowberry_rx,setup_slack_ns,0.619623
 crowberry_rx,synth_cells,67261
 crowberry_rx,timed_endpoints,118392
 crowberry_rx,wire_length_um,4.78305e+06
+crowberry_rx-eco1,bench_decode_latency_cycles,48148
+crowberry_rx-eco1,bench_decoder_lanes,1
+crowberry_rx-eco1,bench_virus_end_ns,9.73288e+06
+crowberry_rx-eco1,bench_virus_start_ns,9.31495e+06
+crowberry_rx-eco1,cell_area_um2,1.55918e+06
+crowberry_rx-eco1,core_area_um2,4.9916e+06
+crowberry_rx-eco1,decode_latency_lane_cycles,48148
+crowberry_rx-eco1,die_area_um2,8.60836e+06
+crowberry_rx-eco1,excepted_endpoints,29024
+crowberry_rx-eco1,exceptions,23
+crowberry_rx-eco1,hold_slack_ns,0.093368
+crowberry_rx-eco1,max_delays_ns,8.68
+crowberry_rx-eco1,period_ns,8.68
+crowberry_rx-eco1,power_mw,69.5892
+crowberry_rx-eco1,setup_slack_ns,0.619639
+crowberry_rx-eco1,synth_cells,67234
+crowberry_rx-eco1,timed_endpoints,117064
+crowberry_rx-eco1,wire_length_um,4.81807e+06
