@@ -120,7 +120,8 @@ the target of the design at freeze, and the frozen check holds the ECO's
 outline, so ``scripts/utilization.py --start`` now judges the layout at freeze
 (1.1's routed chip, 52.49%) and gives the ECO's figure beside it with the core
 kept (b3fcd71), and the ECO's fault plants a placed DEF as the layout at
-freeze: 52.52% for b21167e and 52.51% for b75a401. The new gates alone (72
+freeze. With that configuration, ``--only faults`` on the same build passed 4
+of 4: 52.52% for b21167e and 52.51% for b75a401. The new gates alone (72
 cells, 572 um2) exceed the 290 um2 that 1.1 left below the window's top.
 
 Not run
