@@ -10,9 +10,9 @@ of the one check that failed, and the state at the end of the work: release
 Runs
 ----
 
-======  ========================================  ==========================================
+======= ========================================  ==========================================
 Commit  Run                                       Result
-======  ========================================  ==========================================
+======= ========================================  ==========================================
 0028c7a ``make THREADS=8 signoff`` on a clean     base: SIGNOFF PASS, 32 passed (record 20 of
         clone, ``SIGNOFF_FLAGS="-j 5"``,          20, rebuilt 7 of 7), DEF 4da4ac58... as in
         ``ECO_SIGNOFF_FLAGS="--record -j 5"``     1.1, base own checks all passed.
@@ -29,7 +29,7 @@ b75a401 stages rebuilt, ``--only frozen,equiv,    6 of 6 passed: setup +0.620 ns
         the change's own checks                   with the guard, eco-equivalence,
                                                   eco-unchanged, enable checkers,
                                                   mbist-fault, utilization: all passed
-======  ========================================  ==========================================
+======= ========================================  ==========================================
 
 The clean clone of 0028c7a rebuilt the base from synthesis to the checksums
 of 1.1 and the ECO stages to the same change DEF and view checksums as the
