@@ -16,6 +16,10 @@ BUILD ?= build
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/crowberry_rx.toml
 
+# The base layout is that of release 1.1, frozen, and is rebuilt from the functional constraints it
+# was built with (constraints/frozen/func.sdc). Sign-off and every timing check read constraints/.
+SDC = constraints/frozen/func.sdc
+
 include flow/flow.mk
 
 # The placed netlist is the one that CI proves equal to the RTL

@@ -39,7 +39,10 @@ $(ECO_NETLIST): $(ECO_SRC)/applied.sha
 ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_PLAN = $(ECO_LAYOUT)/plan.json
 ECO_START_ODB = $(FINAL_DIR)/$(TOP).odb
-ECO_STAGE_ENV = LAYOUT_DIR=$(ECO_LAYOUT) ECO_START_ODB=$(ECO_START_ODB) ECO_PLAN=$(ECO_PLAN:.json=.tcl)
+# The ECO's stages time the chip with the project's functional constraints. Its synthesis, which
+# only serves to find the changed cones, reads the base's.
+ECO_SDC = constraints/func.sdc
+ECO_STAGE_ENV = LAYOUT_DIR=$(ECO_LAYOUT) ECO_START_ODB=$(ECO_START_ODB) ECO_PLAN=$(ECO_PLAN:.json=.tcl) SDC=$(ECO_SDC)
 
 .PHONY: eco-plan eco-change
 
@@ -58,7 +61,7 @@ $(ECO_PLAN): $(ECO_LAYOUT)/plan.sha
 	@head -1 $(ECO_LAYOUT)/plan.log
 
 $(ECO_LAYOUT)/change.sha: $(ECO_PLAN) FORCE
-	$(call stamp,$(ECO_PLAN) $(FINAL_DEF) flow/settings.tcl eco/stages/change.tcl $(SDC) constraints/board.sdc,$(THREADS))
+	$(call stamp,$(ECO_PLAN) $(FINAL_DEF) flow/settings.tcl eco/stages/change.tcl $(ECO_SDC) constraints/board.sdc,$(THREADS))
 
 $(ECO_LAYOUT)/change.odb: $(ECO_LAYOUT)/change.sha
 	$(ECO_STAGE_ENV) /usr/bin/time -f 'change took %e s' $(LAYOUT) eco/stages/change.tcl > $(ECO_LAYOUT)/change.log 2>&1 \

@@ -84,15 +84,17 @@ $(LAYOUT_DIR)/stitch.sha: $(LAYOUT_DIR)/place.odb FORCE
 	$(call stamp,$(LAYOUT_DIR)/place.def flow/settings.tcl flow/stitch.tcl constraints/shift.sdc constraints/board.sdc,)
 $(LAYOUT_DIR)/trunk.sha: $(LAYOUT_DIR)/stitch.odb FORCE
 	$(call stamp,$(LAYOUT_DIR)/stitch.def flow/settings.tcl flow/trunk.tcl $(SDC) constraints/board.sdc,)
+# The stages from the tree on read the functional and shift constraints through flow/scenes.tcl.
+SCENE_SDCS = $(SDC) constraints/shift.sdc constraints/board.sdc
 $(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/trunk.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/trunk.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/cts.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/board.sdc,)
+	$(call stamp,$(LAYOUT_DIR)/trunk.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/cts.tcl $(SCENE_SDCS),)
 $(LAYOUT_DIR)/grt.sha: $(LAYOUT_DIR)/cts.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/cts.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/grt.tcl,)
+	$(call stamp,$(LAYOUT_DIR)/cts.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/grt.tcl $(SCENE_SDCS),)
 $(LAYOUT_DIR)/route.sha: $(LAYOUT_DIR)/grt.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/grt.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/route.tcl,)
+	$(call stamp,$(LAYOUT_DIR)/grt.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/route.tcl $(SCENE_SDCS),)
 
 $(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/route.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/route.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/eco.tcl,)
+	$(call stamp,$(LAYOUT_DIR)/route.def flow/settings.tcl flow/scenes.tcl tools/layout_hooks.tcl flow/eco.tcl $(SCENE_SDCS),)
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha
 	/usr/bin/time -f '$* took %e s' $(LAYOUT) flow/$*.tcl > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; exit 1; }

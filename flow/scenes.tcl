@@ -40,10 +40,11 @@ proc open_scenes {stage {corners {slow fast}}} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
-# Reads both modes' constraints; once the tree is built the clocks are propagated.
+# Reads both modes' constraints; once the tree is built the clocks are propagated. The
+# functional ones are those that SDC names.
 proc read_constraints {} {
     foreach mode {func shift} {
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode [expr {$mode eq "func" ? $::env(SDC) : "constraints/$mode.sdc"}]
         if {[info exists ::clock_tree_built] && $::clock_tree_built} {
             set_mode $mode
             set_propagated_clock [all_clocks]
