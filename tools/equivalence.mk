@@ -119,3 +119,107 @@ equivalence: $(EQUIV_NETLIST)
 	        *) echo "equivalence: FAIL, the checker ended with exit $$status"; tail -5 eqcheck.out; exit 1 ;; \
 	    esac
 
+
+# Changed points of an ECO
+# The two synthesized netlists, before and after the patch, are compared with registers paired by
+# name, and every compare point that differs is listed as "instance pin" in CHANGED_LIST: register
+# data inputs, clock gate enables and macro pins. The checker stops after one sweep over the points
+# ("search: points"), and the list is taken only if no point is left undecided. The boxes of the
+# macros and pads come from a reference of the patched RTL.
+# The including makefile names the two netlists as prerequisites of CHANGED_LIST.
+CHANGED_BASE ?= $(NETLIST)
+CHANGED_PATCHED ?= $(ECO_NETLIST)
+CHANGED_DIR ?= $(BUILD)/eco/changed
+CHANGED_LIST ?= $(CHANGED_DIR)/changed.txt
+changed_run = $(shell realpath -m $(CHANGED_DIR))
+
+$(CHANGED_LIST): tools/changed_points.py
+	rm -rf $(changed_run)
+	mkdir -p $(changed_run)/inputs
+	gatesyn ref --top $(TOP) $(foreach lib,$(equiv_libs),--lib $(lib)) --all-boxes \
+	    --findings $(changed_run)/inputs/findings.txt -o $(changed_run)/inputs/reference.v \
+	    $(ECO_RTL_FILES) > $(changed_run)/reference.log 2>&1 \
+	    || { tail -20 $(changed_run)/reference.log; echo "changed points: FAIL, no boxes were written"; exit 1; }
+	cp $(CHANGED_PATCHED) $(changed_run)/inputs/patched.v
+	cp $(CHANGED_BASE) $(changed_run)/inputs/base.v
+	$(foreach cell,$(EQUIV_METAL_CELLS),perl -i -pe 'BEGIN { $$/ = ";" } $$_ = "" if /^\s*$(cell)\s/' $(changed_run)/inputs/patched.v $(changed_run)/inputs/base.v ;)
+	@{ echo "input_paths:"; \
+	  echo "  - ['inputs/patched.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/base.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: $(TOP)"; \
+	  echo "verilog_design2_top: $(TOP)"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(equiv_libs),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "search: points"; \
+	  echo "max_reported_differences: 10000"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $() ,$(comma) ,$(strip $(EQUIV_CLOCKS)))]"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "budget_rss_gb: $(EQUIV_RSS_GB)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(changed_run)/job.yaml
+	@cd $(changed_run) && status=0 && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && \
+	    $(PYTHON) $(CURDIR)/tools/changed_points.py --status $$status report.json > changed.txt.new \
+	    || { tail -5 eqcheck.out; rm -f changed.txt.new; exit 1; }
+	@mv $(changed_run)/changed.txt.new $@
+	@echo "changed points: $$(grep -c . $@) in $@"
+
+# Netlist against netlist, registers paired by name
+# A quick check of an ECO's netlist (PAIRED_NETLIST) against the synthesized netlist of the patched
+# RTL (PAIRED_GOLDEN), whose registers, clock gates and macros have the same names. Every compare
+# point is swept once; the check passes only if none differs and none is left undecided. The
+# netlist copy gets the scan edits of the equivalence check, and scan_en and test_mode are held at 0.
+PAIRED_DIR ?= $(BUILD)/eco/paired
+paired_run = $(shell realpath -m $(PAIRED_DIR))
+
+.PHONY: paired
+paired:
+	@test -s "$(PAIRED_GOLDEN)" && test -s "$(PAIRED_NETLIST)" || { echo "paired: FAIL, missing netlist"; exit 1; }
+	rm -rf $(paired_run)
+	mkdir -p $(paired_run)/inputs
+	gatesyn ref --top $(TOP) $(foreach lib,$(equiv_libs),--lib $(lib)) --all-boxes \
+	    --findings $(paired_run)/inputs/findings.txt -o $(paired_run)/inputs/reference.v \
+	    $(RTL_FILES) > $(paired_run)/reference.log 2>&1 \
+	    || { tail -20 $(paired_run)/reference.log; echo "paired: FAIL, no boxes were written"; exit 1; }
+	cp $(PAIRED_GOLDEN) $(paired_run)/inputs/golden.v
+	$(MAKE) --no-print-directory EQUIV_NETLIST=$(PAIRED_NETLIST) EQUIV_DIR=$(PAIRED_DIR)/copy paired-copy
+	cp $(paired_run)/copy/inputs/netlist.v $(paired_run)/inputs/netlist.v
+	perl -i -pe 'BEGIN { $$/ = ";" } $$_ = "" if /^\s*bondpad_70x70\s/' $(paired_run)/inputs/golden.v
+	@{ echo "input_paths:"; \
+	  echo "  - ['inputs/golden.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: $(TOP)"; \
+	  echo "verilog_design2_top: $(TOP)"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(equiv_libs),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "search: points"; \
+	  echo "max_reported_differences: 10000"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $() ,$(comma) ,$(strip $(EQUIV_CLOCKS)))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {$(subst |, ,$(subst $() ,$(comma) ,$(foreach port,$(EQUIV_SCAN_HELD),$(port):|0)))}"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "budget_rss_gb: $(EQUIV_RSS_GB)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(paired_run)/job.yaml
+	@echo "paired: $(PAIRED_NETLIST) against $(PAIRED_GOLDEN), registers paired by name"
+	@cd $(paired_run) && status=0 && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && \
+	    grep -h 'Verdict:' eqcheck.out | sed 's/^\(\[[^]]*\] \)*//' ; \
+	    if [ $$status = 0 ]; then echo "paired: PASS"; else \
+	    $(PYTHON) $(CURDIR)/tools/changed_points.py --status $$status report.json > differing.txt || true; \
+	    echo "paired: FAIL, $$(grep -c . differing.txt) points differ:"; head -20 differing.txt; exit 1; fi
+
+# The netlist copy with the scan edits, as the equivalence check makes it
+.PHONY: paired-copy
+paired-copy: $(EQUIV_NETLIST)
+	rm -rf $(equiv_run)
+	mkdir -p $(equiv_inputs)
+	cp $(EQUIV_NETLIST) $(equiv_inputs)/netlist.v
+	$(foreach cell,$(EQUIV_METAL_CELLS),$(equiv_drop_metal))
+	$(if $(equiv_scan),$(equiv_hold_scan_enable))
+	$(if $(equiv_scan),$(foreach port,$(EQUIV_SCAN_OUT),$(equiv_tie_scan_pads)))
