@@ -4,13 +4,15 @@
 Registers, clock gates, macros, pads and other named cells keep their names from one synthesis to
 the next, while gate and net names do not, and the gates themselves differ where the mapper chose
 another cover. Both netlists are therefore simulated on the same random words at every named
-cell's outputs and every input port, a few thousand patterns at once. An input pin of a named cell
+cell's outputs and every input port, a few thousand patterns at once (half of them with every
+multi-bit register below 16, see word()). An input pin of a named cell
 whose word differs is a changed endpoint. Its new cone is written out, cut wherever a net's word
 already exists in the base netlist, where the ECO reuses the base's net instead of copying logic.
 Equal words are not a proof: the ECO's netlist is proved equal to the patched RTL afterwards.
 """
 
 import argparse
+import fnmatch
 import json
 import random
 import re
@@ -131,10 +133,41 @@ FUNCTIONS = {}
 COMPILED = {}
 
 
+BUS_BIT = re.compile(r'^(.*)\[(\d+)\](\$.*)?$')
+SMALL_BITS = 4
+
+
 def word(*key):
-    """The same random word for a named output or port in both netlists."""
+    """The same random word for a named output or port in both netlists.
+
+    A bit of a multi-bit register, named NAME[N], takes in half the patterns, the same ones for
+    every bit of NAME, a bit of a value below 16, so that decodes that compare a register with a
+    small constant, such as a register address, are met often enough to show a change behind them.
+    """
     generator = random.Random(repr(key))
-    return generator.getrandbits(PATTERNS)
+    plain = generator.getrandbits(PATTERNS)
+    match = BUS_BIT.match(key[0]) if key and isinstance(key[0], str) and key[0] != 'port' else None
+    if not match:
+        return plain
+    group = random.Random(repr(('group', match.group(1))))
+    small_mode = group.getrandbits(PATTERNS)
+    position = int(match.group(2))
+    small = 0
+    for index in range(SMALL_BITS):
+        value = group.getrandbits(PATTERNS)
+        if index == position:
+            small = value
+    return (small_mode & small) | (~small_mode & plain & MASK)
+
+
+# A word whose ones or zeros are few tells little: two nets that differ only under a rare condition,
+# such as one register address, have equal words. Such a net is copied, never reused.
+RARE = PATTERNS // 32
+
+
+def informative(signature):
+    ones = bin(signature).count('1')
+    return RARE <= ones <= PATTERNS - RARE
 
 
 def evaluate(cell, pin, inputs):
@@ -304,6 +337,11 @@ def main():
     parser.add_argument('--lib', action='append', required=True)
     parser.add_argument('--routed', required=True, help='netlist of the routed database, whose gates may be reused')
     parser.add_argument('--out', required=True)
+    parser.add_argument('--no-reuse', action='store_true', help='copy every cone down to named cells')
+    parser.add_argument('--exact', help='file of group name patterns whose cones are copied down to named cells, '
+                        'one a line, # starts a comment')
+    parser.add_argument('--changed', help='points that differ by a formal comparison of the two netlists, '
+                        'as "instance pin" lines, where pin "data" is a register or clock gate data input')
     args = parser.parse_args()
 
     directions = read_directions(args.lib)
@@ -335,12 +373,64 @@ def main():
             raise SystemExit('cones: %s/%s has no counterpart in the base netlist' % (key[0], key[1]))
         if patched.signature(net) != base.signature(base_endpoints[key]):
             changed.append((key, net))
+    simulated = len(changed)
+
+    # Points that the formal comparison lists and the words did not show: a difference behind a
+    # rare condition. A listed point that is no endpoint here is an error.
+    if args.changed:
+        endpoints_by_name = patched.endpoints()
+        found = {key for key, net in changed}
+        listed = 0
+        for line in open(args.changed):
+            if not line.strip():
+                continue
+            instance, pin = line.split()
+            bit = None
+            match = re.match(r'^(\w+)\[(\d+)\]$', pin)
+            if match:
+                pin, bit = match.group(1), int(match.group(2))
+            if instance not in patched.instances and '\\' + instance in patched.instances:
+                instance = '\\' + instance
+            if pin == 'data':
+                if instance not in patched.instances:
+                    raise SystemExit('cones: listed point %s has no cell in the patched netlist' % instance)
+                pins = patched.instances[instance][1]
+                data = [name for name in ('D', 'GATE') if name in pins]
+                if len(data) != 1:
+                    raise SystemExit('cones: listed point %s has no single data pin' % instance)
+                pin = data[0]
+            key = (instance, pin, bit)
+            if key not in endpoints_by_name:
+                raise SystemExit('cones: listed point %s/%s is no endpoint of the patched netlist' % (instance, pin))
+            listed += 1
+            if key not in found:
+                changed.append((key, endpoints_by_name[key]))
+                found.add(key)
+        print('cones: %d endpoints by words, %d listed by the formal comparison, %d added from the list'
+              % (simulated, listed, len(changed) - simulated))
+        changed.sort(key=lambda item: str(item[0]))
 
     # New cones, one copy for each group of endpoints (a wrapper or a demodulator), so that the
     # copied gates sit beside their loads.
     gates = {}
     nets = {}
     endpoints = []
+    exact = []
+    if args.exact:
+        for line in open(args.exact):
+            line = line.split('#')[0].strip()
+            if line:
+                exact.append(line)
+    exact_used = set()
+
+    def reuses(group):
+        if args.no_reuse:
+            return False
+        for pattern in exact:
+            if fnmatch.fnmatchcase(group.lstrip('\\'), pattern):
+                exact_used.add(pattern)
+                return False
+        return True
 
     def visit(net, group):
         net = patched.resolve(net)
@@ -349,7 +439,7 @@ def main():
             return local
         signature = patched.signature(net)
         leaf = leaf_of(patched, net)
-        if leaf is None and signature in reusable:
+        if leaf is None and reuses(group) and signature in reusable and informative(signature):
             instance, pin, bit = reusable[signature]
             leaf = {'kind': 'base_gate', 'instance': instance, 'pin': pin,
                     'cell': routed.instances[instance][0]}
@@ -382,6 +472,10 @@ def main():
         group = group_of(instance) if instance != 'port' else 'top'
         source = visit(net, group)
         endpoints.append({'instance': instance, 'pin': pin, 'bit': bit, 'net': source, 'group': group})
+
+    unused = [pattern for pattern in exact if pattern not in exact_used]
+    if unused:
+        raise SystemExit('cones: exact pattern %s matches no group of a changed endpoint' % ', '.join(unused))
 
     def plain(name):
         return name[1:] if name.startswith('\\') else name

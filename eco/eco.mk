@@ -49,11 +49,19 @@ ECO_STAGE_ENV = LAYOUT_DIR=$(ECO_LAYOUT) ECO_START_ODB=$(ECO_START_ODB) ECO_PLAN
 eco-plan: $(ECO_PLAN)
 eco-change: $(ECO_LAYOUT)/change.odb
 
-$(ECO_LAYOUT)/plan.sha: $(ECO_NETLIST) $(FINAL_DEF) FORCE
-	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(FINAL_DIR)/$(TOP).v eco/cones.py,$(SYNTH_LIBS))
+# The changed endpoints are those whose simulated words differ, together with those that a formal
+# comparison of the two synthesized netlists lists (make eco-changed), which finds a change behind
+# a rare condition too.
+ECO_CHANGED = $(ECO_BUILD)/changed/changed.txt
+.PHONY: eco-changed
+eco-changed: $(ECO_CHANGED)
+$(ECO_CHANGED): $(NETLIST) $(ECO_NETLIST)
+
+$(ECO_LAYOUT)/plan.sha: $(ECO_NETLIST) $(FINAL_DEF) $(ECO_CHANGED) FORCE
+	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(FINAL_DIR)/$(TOP).v $(ECO_CHANGED) eco/exact.txt eco/cones.py,$(SYNTH_LIBS))
 
 $(ECO_PLAN): $(ECO_LAYOUT)/plan.sha
-	$(PYTHON) eco/cones.py --base $(NETLIST) --patched $(ECO_NETLIST) --routed $(FINAL_DIR)/$(TOP).v \
+	$(PYTHON) eco/cones.py --base $(NETLIST) --patched $(ECO_NETLIST) --routed $(FINAL_DIR)/$(TOP).v --changed $(ECO_CHANGED) --exact eco/exact.txt \
 	    --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --out $@.new.json > $(ECO_LAYOUT)/plan.log 2>&1 \
 	    || { tail -5 $(ECO_LAYOUT)/plan.log; exit 1; }
 	@mv $@.new.tcl $(@:.json=.tcl)
@@ -180,6 +188,13 @@ eco-own-checks:
 eco-equivalence: $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages \
 	    EQUIV_DIR=$(ECO_BUILD)/equivalence RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) equivalence
+
+# The ECO's final netlist against the synthesized netlist of the patched RTL, registers paired by
+# name: seconds, where eco-equivalence takes minutes, and it lists every point that differs.
+.PHONY: eco-paired
+eco-paired: $(ECO_FINAL_DEF) $(ECO_NETLIST)
+	$(MAKE) --no-print-directory PAIRED_GOLDEN=$(ECO_NETLIST) PAIRED_NETLIST=$(ECO_FINAL)/$(TOP).v \
+	    PAIRED_DIR=$(ECO_BUILD)/paired RTL_FILES="$(ECO_RTL_FILES)" paired
 
 # Picture of the changed chip, from its final DEF, scaled down for the README
 $(ECO_BUILD)/crowberry_rx_final.png: $(ECO_FINAL_DEF) flow/picture.tcl

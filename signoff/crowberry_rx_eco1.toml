@@ -22,24 +22,62 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the change stage removes the gates and buffers of 1.1 whose outputs the changed endpoints no longer read (eco/frozen_except.py lists them from the stage's counts)"
 except = [
     "_063899_",
+    "_063919_",
     "_063952_",
     "_071808_",
+    "_072416_",
     "_072542_",
+    "_072578_",
     "_072611_",
+    "_072748_",
     "_081195_",
+    "_082854_",
+    "_082864_",
     "_082865_",
+    "_082883_",
+    "_083310_",
+    "_083311_",
+    "_083356_",
+    "_083363_",
+    "_083398_",
+    "_083402_",
+    "_083406_",
+    "_083407_",
+    "_083408_",
     "_083684_",
     "_083726_",
     "_084401_",
     "_091618_",
+    "_091946_",
+    "_092011_",
+    "_100028_",
+    "_100188_",
+    "_100189_",
+    "_103686_",
+    "_103687_",
+    "_103700_",
+    "_103768_",
+    "_103769_",
+    "_103770_",
+    "_103771_",
+    "_103787_",
+    "_103788_",
+    "_103810_",
+    "_103820_",
+    "_103902_",
+    "_103904_",
+    "_103912_",
+    "_105910_",
+    "_105935_",
     "macro_clock_buffer18739",
     "macro_clock_buffer18740",
     "macro_clock_buffer18741",
     "macro_clock_buffer18742",
     "macro_clock_buffer18743",
     "macro_clock_buffer18744",
-    "rebuffer11136",
     "rebuffer8981",
+    "remap20132",
+    "remap20171",
     "remap20179",
     "remap20180",
 ]
