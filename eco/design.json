@@ -93,7 +93,10 @@
    "+test=reset_timing +verilator+rand+reset+2",
    "+test=errors",
    "+test=matched",
-   "+test=scan_guard +verilator+rand+reset+2"
+   "+test=scan_guard +verilator+rand+reset+2",
+   "+test=carrier_loss",
+   "+test=queue_depth",
+   "+test=threshold_writes"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1,13 +1,14 @@
 # ECO 1 (release 1.2) on the routed chip of 1.1, included by the top Makefile
 #
 # The patches in eco/ are applied in order to a copy of the locked RTL and testbench under
-# $(ECO_BUILD)/src, which eco/design.json names: eco1.patch (design review R15, R19, R20) and
-# mends.patch (block end, queue depth, schedule check). The copy is synthesized as the base is, and the
-# ECO's stages put the changed cones into the base's routed database.
+# $(ECO_BUILD)/src, which eco/design.json names: eco1.patch (design review R15, R19, R20),
+# mends.patch (block end, queue depth, schedule check) and mends-tb.patch (a bench run for each of
+# the three mends). The copy is synthesized as the base is, and the ECO's stages put the changed
+# cones into the base's routed database.
 
 ECO_BUILD = $(BUILD)/eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = eco/eco1.patch eco/mends.patch
+ECO_PATCHES = eco/eco1.patch eco/mends.patch eco/mends-tb.patch
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
