@@ -96,10 +96,10 @@ so the deviation is 112.5 kHz. Bit 0 is sent as +112.5 kHz and bit 1 as
 and 32 ``clk`` cycles a sample.
 
 A soft bit is a 4-bit two's complement value from -7 to +7 (never -8). Positive
-means bit 0, and the hard decision is 1 when the soft bit is negative. Soft bit
-n of a block goes to word n/16 of the current buffer half, in bits
-4(n mod 16)+3 to 4(n mod 16). For example, code bit 362 (row 5, column 42) sits
-in word 22 of the half, nibble 10, bits 43 to 40.
+means bit 0 and negative means bit 1. Soft bit n of a block goes to word n/16
+of the current buffer half, in bits 4(n mod 16)+3 to 4(n mod 16). For example,
+code bit 362 (row 5, column 42) sits in word 22 of the half, nibble 10, bits 43
+to 40.
 
 
 ADC capture
@@ -113,7 +113,8 @@ partial frame is dropped and a new one starts on that word. When it is low at
 count 0, the partial frame is dropped and the capture waits for the next
 ``adc_frame``. Either way the frame error is reported with the next complete
 frame. After its reset the capture also waits for ``adc_frame``, and reports no
-error for the words before it.
+error for the words before it. A dropped frame loses one sample of every
+channel. The channels go on, and a block in progress is written as usual.
 
 A complete frame is copied into ``held_frame`` together with its frame-error
 bit, and a request toggle flips. On the ``clk`` side the toggle passes a
@@ -135,12 +136,14 @@ carrier sense  enabled, no carrier                              energy detector 
 receiving      carrier seen                                     the whole datapath
 ============== ================================================ =========================================
 
-The energy detector keeps a leaky average of abs(I) + abs(Q) over about 16
-samples, and its 8-bit level is about a quarter of that average. Carrier is
-seen when the level reaches the ``CH_CONFIG`` energy threshold, and lost when
-it falls below three quarters of the threshold. With the reset threshold of
-0x20, for example, carrier comes at an average abs(I) + abs(Q) of about 128
-and goes below about 96.
+The energy detector keeps a 14-bit leaky average. Once a sample the average
+loses average/16 and gains abs(I) + abs(Q), and the 8-bit level is
+average/64. Both divisions round down. The magnitudes are one's complement,
+so a negative I or Q counts one less than its absolute value. With t the
+``CH_CONFIG`` energy threshold, carrier comes when the level is at or above t
+and goes when it is below t - t/4. A steady abs(I) + abs(Q) of m holds the
+average between 16m and 16m + 15, so with the reset threshold of 0x20, for
+example, carrier comes at m = 128 or more and goes at m = 95 or less.
 
 The detector's registers load only on a restart (the first cycle in which
 the channel is enabled) and on ``sample_valid``. Its clock gate opens on
@@ -150,12 +153,15 @@ channel clocks its detector once a sample period in carrier sense. Release
 1.1 opened this gate on every cycle of an enabled channel, 32 edges for each
 load. The registers' next states are the same in both releases.
 
-Each time a channel starts receiving, every datapath register is cleared in
-the first cycle, the frequency estimate included. A channel goes back to
-carrier sense only when the carrier is lost outside a block and its last
-buffer write has been taken, so a block in progress is always finished.
-Clearing the enable bit stops the channel at once and abandons a block in
-progress, and the channel starts afresh when it is enabled again.
+Each time a channel starts receiving, its datapath state is cleared in the
+first cycle, the frequency estimate included. Only the block count and the
+buffer half for the next block are kept. A receiving channel goes back to
+carrier sense in the first cycle in which it has no carrier, no sync word
+found or block in progress, no decision on its way to the packer and no
+buffer write pending. A block in progress is therefore always finished, even
+when its carrier ends with its last symbol. Clearing the enable bit stops the
+channel at once and abandons a block in progress, and the channel starts
+afresh when it is enabled again.
 
 Stages
 ------
@@ -175,8 +181,14 @@ NCO derotation                 the phase advances each sample by the frequency e
 discriminator                  angle of x[n] conj(x[n-1]) by CORDIC vectoring, 16 bits for a
                                full circle (65,536)
 Gaussian matched filter        short FIR on the discriminator output
-frequency loop                 averages the filtered discriminator and steers the NCO, and
-                               pulls in offsets up to 40 kHz either way
+frequency loop                 steers the NCO. For the first 16 symbols after a restart it
+                               averages the filtered value over two-symbol windows, which
+                               cancels the preamble, and moves the estimate by half the
+                               offset that each window shows. After that it is decision
+                               directed and moves the estimate by the filtered value less
+                               the nominal eye level (+/-360) of the decided bit, 1/32 of
+                               that a symbol inside a block and 1/4 outside. It pulls in
+                               offsets up to 40 kHz either way
 symbol timing                  picks one of the 8 sample phases by accumulated eye opening,
                                updated once a symbol
 soft bit                       the filtered value at the chosen phase, scaled by the
@@ -189,6 +201,12 @@ As an example of the scale, a steady run of zeros on air turns the carrier by
 40 kHz offset adds about 728. The NCO and the frequency estimate use the same
 unit (3.6 MHz / 65,536, about 54.9 Hz), and the estimate is clamped to
 +/-1,024 (56 kHz).
+
+Because the loop is decision directed, ``CH_STATUS.frequency`` follows the
+carrier offset only on a GFSK signal of the air format. On a plain tone the
+decided bit never changes, the error keeps one sign, and the estimate runs
+to a clamp. In simulation a tone 7.8 kHz above the channel ran to +1,024 and
+a tone at the channel's centre to -1,024.
 
 Schedule
 --------
@@ -226,11 +244,20 @@ Sync search and block writes
 ----------------------------
 
 Hard decisions shift into a 32-bit register, so that the first of 32 received
-bits ends in bit 31. A sync word is found when
-popcount(register XOR ``CH_SYNC_WORD``) is at most the sync threshold
-(``CH_CONFIG``, 0 to 32). The 4,096 symbols after it are the block. After bit
-4095 is written the channel pulses ``block_done`` with its half, switches
-halves, and starts the next sync search at once.
+bits ends in bit 31. The hard decision is the sign of the filtered value v
+(1 when v is negative), whatever the soft shift. At a soft shift of 15, for
+example, every soft bit is 0 and the search still finds the sync word. A sync
+word is found when popcount(register XOR ``CH_SYNC_WORD``) is at most the
+sync threshold (``CH_CONFIG``, 0 to 32). The 4,096 symbols after it are the
+block. After bit 4095 is written the channel pulses ``block_done`` with its
+half and switches halves.
+
+The next sync search starts at once. Its first comparison, two cycles after
+the decision of bit 4095, takes the block's own last 32 decisions, so a
+threshold that they meet starts the next block there, with or without
+carrier. At a threshold of 32 every comparison matches, and an enabled
+channel that has started receiving frames block after block and never
+returns to carrier sense.
 
 If a sync word is found while the half it would write is still full, the
 channel's overflow status is set and the block waiting in that half is kept.
@@ -438,10 +465,15 @@ A half-iteration must drain before the next one starts, because the next one
 reads the set that is still being written. The measured figures come from the
 decoder's unit bench (``tests/decoder/run.sh``), from the start of a load to the
 last payload word. The margin of about 30,000 cycles at one lane and 11,000 at
-two covers the demodulator's own delay between the last symbol at the pins
-and the last soft bit, and the frame-buffer writes that wait for SPI reads. It
-does not cover a wait for a slot, because the bound assumes that the host keeps
-one free.
+two covers the demodulator's own delay and the frame-buffer writes that wait
+for SPI reads. It does not cover a wait for a slot, because the bound assumes
+that the host keeps one free.
+
+We allow 220 cycles for the demodulator's delay, from the end of the last
+symbol at the ADC pins to ``block_done``. In simulation it was 153 to 211
+cycles, by the channel's place in the frame, the sample phase of its
+decisions and the frame's phase against ``clk``. A last write that meets the
+loader on its buffer waits up to 256 cycles more.
 
 The testbench reports ``decode_latency_cycles`` for the worst block, counted
 from the end of its last symbol at the ADC pins to the payload-ready interrupt,
@@ -640,9 +672,10 @@ The sites run on solar power and listen far more than they decode, so the
 standard-cell power in idle must be at most 15% of that at full load. Idle
 means all channels in carrier sense, with only the ADC capture and the four
 energy detectors running. Full load means four channels receiving at
-450 kbaud. At full load the decoder is busy only about 48,000 of every
-1,064,960 cycles (4.5% at one lane, 2.4% at two), so the demodulators set the
-full-load figure, and the decoder must not draw power while it waits.
+450 kbaud. At full load the decoder is busy only 49,544 of every 1,064,960
+cycles at one lane and 29,068 at two (4.7% and 2.7%, four blocks of the
+latency budget), so the demodulators set the full-load figure, and the
+decoder must not draw power while it waits.
 
 ========================================= ========== ===========================================
 Gate (wrapped ``sg13g2_slgcp_1``)         Count      Open while
