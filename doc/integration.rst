@@ -197,7 +197,11 @@ SPI
 Parameter                                         Min       Max       Reference
 ================================================= ========= ========= ==========================
 SCK period                                        100 ns
-``spi_mosi``, ``spi_cs_n`` change after SCK rise  0 ns      40 ns     each rising SCK edge
+SCK high                                          50 ns
+SCK low                                           50 ns
+``spi_mosi`` change after SCK fall                0 ns      40 ns     each falling SCK edge
+``spi_cs_n`` change before the next SCK rise      50 ns               only while SCK is low,
+                                                                      timed at the falling edge
 ``spi_miso`` valid before the next SCK rise       35 ns               launched on the falling
                                                                       edge, so valid 15 ns
                                                                       after it at 10 MHz
@@ -208,7 +212,10 @@ SCK period                                        100 ns
 ================================================= ========= ========= ==========================
 
 The 40 ns and 35 ns budgets are the requirement's, and the host rules are
-those of the interface specification, section SPI transactions.
+those of the interface specification, section SPI transactions. A mode 0
+host changes MOSI after the falling SCK edge, so the constraints time
+``spi_mosi`` from that edge, and ``spi_cs_n`` as changing at it (0 ns either
+way).
 
 ADC bus and asynchronous pins
 -----------------------------
@@ -269,7 +276,8 @@ the functional mode (``test_mode`` low):
    and the ADC capture in reset.
 2. Write BIST_CONTROL (0x0007) = 0x00000001.
 3. Wait for ``irq`` with IRQ_MASK bit 7 set, or poll BIST_STATUS (0x0008)
-   until bit 1 (done) is 1. A run takes about 10,300 ``clk`` cycles (90 us).
+   until bit 1 (done) is 1. A run takes 10,254 ``clk`` cycles (89 us) from
+   the last rising SCK edge of the BIST_CONTROL write to the rise of ``irq``.
 4. Read BIST_STATUS. Bit 3 (fail) 0 is a pass, and bits 26:16 name each
    failed macro. Then write CONTROL to release the units.
 

@@ -60,9 +60,10 @@ Port                     Budget                             Reference
 ======================== ================================== ==========================================
 ``adc_data``,            input delay 2 ns min, 14 ns max    rising ``adc_clk``
 ``adc_frame``
-``spi_mosi``             input delay 40 ns max              ``spi_sck``
-``spi_cs_n``             input delay 40 ns max, and 50 ns   ``spi_sck``
-                         before the first rising edge
+``spi_mosi``             input delay 0 ns min, 40 ns max    falling ``spi_sck``
+``spi_cs_n``             input delay 0 ns min and max, so   falling ``spi_sck``
+                         at 10 MHz at least 50 ns before
+                         the next rising edge
 ``spi_miso``             output delay 35 ns                 ``spi_sck``, launched on the falling edge,
                                                             so 15 ns remain inside the chip
 ``scan_in``              input delay 10 ns                  ``clk`` at 40 ns, shift mode
@@ -105,7 +106,8 @@ Command   Name    Effect
                   increments
 0x03      read    words are read from the address, which increments after
                   each word
-other     none    everything up to the rise of ``spi_cs_n`` is ignored
+other     none    everything up to the rise of ``spi_cs_n`` is ignored, and
+                  MISO is driven low for the whole transaction
 ========= ======= ============================================================
 
 The address wraps from 0xFFFF to 0x0000, and a burst may cross from one
@@ -116,10 +118,12 @@ transaction cut short before its first complete word does nothing.
 
 A read word is fetched from the core at a fixed point and then shifted out.
 The first word is fetched after edge 24, and each further word when the one
-before it is loaded for shifting (edges 32, 64, and so on). The value shifted
-out is the register's value a few ``clk`` cycles after that point, not its
-value while it shifts. Reads have no side effects, so a read cut short loses
-nothing.
+before it is loaded for shifting (edges 32, 64, and so on). A register is
+read as it stands after the third ``clk`` edge that follows that SCK edge, or
+after the fourth when the synchronizer misses the first. A frame-buffer word
+is read from the memory at the fifth ``clk`` edge, or the sixth. The value
+shifted out is that value, not the one while it shifts. Reads have no side
+effects, so a read cut short loses nothing.
 
 ============================================================ ===================
 Host timing rule                                             Minimum
@@ -127,8 +131,13 @@ Host timing rule                                             Minimum
 ``spi_cs_n`` high between two transactions                   50 ns
 ``spi_cs_n`` fall to the first rising SCK edge               50 ns
 SCK period                                                   100 ns
+SCK high                                                     50 ns
+SCK low                                                      50 ns
 ``spi_cs_n`` high after ``rst_n`` rises                      200 ns
 ============================================================ ===================
+
+The 35 ns MISO budget of the port timing assumes SCK high and low for 50 ns
+each, since MISO changes on the falling edge and is sampled on the rising one.
 
 SCK must be low whenever ``spi_cs_n`` changes. ``spi_miso`` is released to
 high impedance while ``spi_cs_n`` is high. A rise of ``spi_cs_n`` resets the
@@ -216,7 +225,8 @@ Bits    Field            Meaning
 3:0     carrier          channel ch has carrier (see CH_CONFIG)
 7:4     receiving        channel ch runs its whole datapath
 8       decoder_busy     the decoder has a block in progress
-12:9    queue_depth      full buffer halves waiting for the decoder, 0 to 8
+12:9    queue_depth      full buffer halves waiting for the decoder, not counting
+                         the block that the decoder is loading, 0 to 8
 13      bist_running     BIST runs
 14      adc_in_reset     the ADC capture is in reset (seen in the ``clk`` domain)
 ======= ================ ========================================================
@@ -340,16 +350,26 @@ CH_STATUS
 ======= ================ ==============================================================
 Bits    Field            Meaning
 ======= ================ ==============================================================
-0       carrier          energy above the threshold
+0       carrier          energy detector level at or above the threshold, and then
+                         until it falls below threshold - threshold/4
 1       receiving        whole datapath running
 2       in_block         between a found sync word and the block's last symbol, for a
                          dropped block too
-15:8    blocks           blocks written to the buffer, wrapping at 256
+15:8    blocks           blocks written to the buffer, wrapping at 256, cleared by the
+                         channel reset and kept while the channel is disabled
 31:16   frequency        frequency loop estimate, signed, in units of 3.6 MHz / 65,536
                          (about 54.9 Hz), at most +/-1,024
 ======= ================ ==============================================================
 
-The whole register reads 0 while the channel is in reset.
+Inside a block of random data the frequency estimate stays within 200 units
+(11 kHz) of the carrier offset, for offsets up to 40 kHz either way and a
+signal-to-noise ratio of 11 dB or more at the ADC. It strays further on
+weaker signals and does not follow the offset on other signals, such as a
+plain tone (specification, section Demodulator).
+
+A disabled channel reads carrier, receiving and in_block 0 and keeps its
+frequency and blocks. The whole register reads 0 while the channel is in
+reset.
 
 
 Payload slots
@@ -414,15 +434,20 @@ A run goes as follows:
    the ADC capture in reset.
 2. Write BIST_CONTROL = 0x00000001. To check the fail path, write 0x00000311
    instead, which makes macro 3 report a fail.
-3. Wait for IRQ_STATUS.bist_done or poll BIST_STATUS.done. A run takes about
-   10,300 ``clk`` cycles (90 us), set by the 512-word macros.
+3. Wait for IRQ_STATUS.bist_done or poll BIST_STATUS.done. A run takes
+   10,254 ``clk`` cycles (89 us), set by the 512-word macros, from the rising
+   SCK edge of the last bit of the BIST_CONTROL write to the rise of ``irq``
+   with bist_done unmasked. BIST_STATUS.done is set two cycles before that and
+   IRQ_STATUS.bist_done one cycle before. A request synchronizer that misses
+   its first ``clk`` edge adds one cycle.
 4. Read BIST_STATUS, then write CONTROL to release the units.
 
-A start is refused unless all six reset bits of CONTROL are 1. A refused start
-sets BIST_STATUS.refused and touches no macro. A start written while BIST runs
-is ignored. While BIST runs, the frame-buffer window reads zero words. When it
-ends, all half-full flags, the decoder queue and every slot are cleared, and the
-macros hold test patterns, not data.
+While BIST is idle, a start is refused unless all six reset bits of CONTROL
+are 1. A refused start sets BIST_STATUS.refused and touches no macro. A start
+written while BIST runs is ignored, whatever CONTROL holds, and changes
+nothing in BIST_STATUS. While BIST runs, the frame-buffer window reads zero
+words. When it ends, all half-full flags, the decoder queue and every slot are
+cleared, and the macros hold test patterns, not data.
 
 In release 1.2 each macro's BIST port and functional port take the same
 gated clock, and the BIST read path is timed from that clock at the speed
@@ -475,8 +500,8 @@ free slot
 frame-buffer read of a word while it is written      the memory's old or new word (order free). Reads of a slot being
                                                      written are not meaningful
 frame-buffer read during BIST                        zero words
-BIST start while a unit is out of soft reset         refused, BIST_STATUS.refused set, nothing runs
-BIST start while BIST runs                           ignored
+BIST start while idle with a unit out of soft reset  refused, BIST_STATUS.refused set, nothing runs
+BIST start while BIST runs                           ignored whatever CONTROL holds, BIST_STATUS unchanged
 CONTROL write during BIST                            stored, the soft resets stay asserted until BIST ends
 channel reset while its block is queued or loading   its queue entries removed, the load aborted and the partial
                                                      block dropped, its half-full flags cleared
