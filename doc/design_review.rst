@@ -61,7 +61,9 @@ Review of the plan
      - Each demodulator schedule starts on the frame strobe and ends within
        30 cycles, and the frame is held until it is used. The specification
        states a tolerance of 100 ppm either way.
-     - ``+test=ppm_fast`` and ``+test=ppm_slow``, each decoding error-free
+     - ``+test=errors``, rounds 1 (``adc_clk`` 100 ppm fast) and 2 (100 ppm
+       slow), each checking every block that must arrive against the model
+       (16 of its 102 payload words)
      - passes on the RTL
    * - R4
      - The host starts BIST while channel 0 writes soft bits and the decoder
@@ -177,8 +179,8 @@ Found since
      - passes
    * - R11
      - The idle ratio was to be taken against the power of the virus window.
-       At real full load the four decodes take about 48,000 of every
-       1,064,960 cycles, so the decoder is active under 5% of the time, while
+       At real full load the four decodes take 49,544 of every 1,064,960
+       cycles at one lane, so the decoder is active under 5% of the time, while
        in the virus window it is active throughout. For example, if the
        decoder drew as much as the four channels while it runs, the virus
        window would show almost twice the real full-load power, and a chip
