@@ -124,8 +124,9 @@ equivalence: $(EQUIV_NETLIST)
 # The two synthesized netlists, before and after the patch, are compared with registers paired by
 # name, and every compare point that differs is listed as "instance pin" in CHANGED_LIST: register
 # data inputs, clock gate enables and macro pins. The checker stops after one sweep over the points
-# ("search: points"), and the list is taken only if no point is left undecided. The boxes of the
-# macros and pads come from a reference of the patched RTL.
+# ("search: points"), and the list is taken only if no point is left undecided. Beside it,
+# witnesses.json gives for each point the values of its cone's inputs that show the difference.
+# The boxes of the macros and pads come from a reference of the patched RTL.
 # The including makefile names the two netlists as prerequisites of CHANGED_LIST.
 CHANGED_BASE ?= $(NETLIST)
 CHANGED_PATCHED ?= $(ECO_NETLIST)
@@ -162,7 +163,7 @@ $(CHANGED_LIST): tools/changed_points.py
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(changed_run)/job.yaml
 	@cd $(changed_run) && status=0 && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && \
-	    $(PYTHON) $(CURDIR)/tools/changed_points.py --status $$status report.json > changed.txt.new \
+	    $(PYTHON) $(CURDIR)/tools/changed_points.py --status $$status --witnesses witnesses.json report.json > changed.txt.new \
 	    || { tail -5 eqcheck.out; rm -f changed.txt.new; exit 1; }
 	@mv $(changed_run)/changed.txt.new $@
 	@echo "changed points: $$(grep -c . $@) in $@"
@@ -211,7 +212,7 @@ paired:
 	@cd $(paired_run) && status=0 && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && \
 	    grep -h 'Verdict:' eqcheck.out | sed 's/^\(\[[^]]*\] \)*//' ; \
 	    if [ $$status = 0 ]; then echo "paired: PASS"; else \
-	    $(PYTHON) $(CURDIR)/tools/changed_points.py --status $$status report.json > differing.txt || true; \
+	    $(PYTHON) $(CURDIR)/tools/changed_points.py --status $$status --witnesses witnesses.json report.json > differing.txt || true; \
 	    echo "paired: FAIL, $$(grep -c . differing.txt) points differ:"; head -20 differing.txt; exit 1; fi
 
 # The netlist copy with the scan edits, as the equivalence check makes it

@@ -16,11 +16,16 @@ proc extract_for_timing {rules} {
 }
 
 # Repair of a routed design: setup, hold and limits on extracted parasitics, rerouting what it
-# changes and undoing rounds that lose.
-proc repair_routed {rules setup_margin hold_margin top_layer} {
+# changes and undoing rounds that lose. rounds bounds the rounds of repair (the tool's default
+# when empty).
+proc repair_routed {rules setup_margin hold_margin top_layer {rounds {}}} {
+    set extra {}
+    if {$rounds ne {}} {
+        set extra [list -rounds $rounds]
+    }
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] \
-        -route_args [list -top_routing_layer $top_layer]
+        -route_args [list -top_routing_layer $top_layer] {*}$extra
 }
 
 # Opens, dead ends and loops of the routed metal
