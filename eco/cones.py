@@ -5,7 +5,7 @@ Registers, clock gates, macros, pads and other named cells keep their names from
 the next, while gate and net names do not, and the gates themselves differ where the mapper chose
 another cover. Both netlists are therefore simulated on the same random words at every named
 cell's outputs and every input port, a few thousand patterns at once (half of them with every
-multi-bit register below 16, see word()). An input pin of a named cell
+multi-bit register at a small value or near all ones, see word()). An input pin of a named cell
 whose word differs is a changed endpoint. Its new cone is written out, cut wherever a net's word
 already exists in the base netlist, where the ECO reuses the base's net instead of copying logic.
 Equal words are not a proof: the ECO's netlist is proved equal to the patched RTL afterwards.
@@ -134,30 +134,75 @@ COMPILED = {}
 
 
 BUS_BIT = re.compile(r'^(.*)\[(\d+)\](\$.*)?$')
-SMALL_BITS = 4
+LOW_BITS = 5
 
 
 def word(*key):
     """The same random word for a named output or port in both netlists.
 
-    A bit of a multi-bit register, named NAME[N], takes in half the patterns, the same ones for
-    every bit of NAME, a bit of a value below 16, so that decodes that compare a register with a
-    small constant, such as a register address, are met often enough to show a change behind them.
+    A bit of a multi-bit register, named NAME[N], is random in half the patterns. In a quarter, the
+    same ones for every bit of NAME, the register holds a value below 32, and in another quarter
+    one whose bits above the lowest five are all 1, so that decodes that compare a register with a
+    small constant or with all ones, such as a register address or a counter's end, are met often
+    enough to show a change behind them.
     """
+    return forced(key, biased_word(*key))
+
+
+# Witness patterns
+# The first patterns can be set from witnesses of the formal comparison, each the values of a
+# changed point's cone inputs that show its change. A net whose new logic differs from a gate of
+# 1.1 only in such a case then has a word of its own.
+WITNESS = {}
+WITNESS_USED = set()
+
+
+def witness_key(instance, pin, bit):
+    name = instance[1:] if instance.startswith('\\') else instance
+    return '%s/%s%s' % (name, pin, '' if bit is None else '[%d]' % bit)
+
+
+def forced(key, value):
+    if not WITNESS or key[0] == 'port':
+        return value
+    name = witness_key(*key)
+    slots = WITNESS.get(name)
+    if not slots:
+        return value
+    WITNESS_USED.add(name)
+    for slot, bit in slots:
+        value = (value | (1 << slot)) if bit else (value & ~(1 << slot))
+    return value
+
+
+def read_witnesses(paths):
+    slot = 0
+    for path in paths:
+        for witness in json.load(open(path)):
+            if slot >= PATTERNS:
+                raise SystemExit('cones: more witnesses than patterns')
+            for name, bit in witness['leaves'].items():
+                WITNESS.setdefault(name, []).append((slot, bit))
+            slot += 1
+    return slot
+
+
+def biased_word(*key):
     generator = random.Random(repr(key))
     plain = generator.getrandbits(PATTERNS)
     match = BUS_BIT.match(key[0]) if key and isinstance(key[0], str) and key[0] != 'port' else None
     if not match:
         return plain
     group = random.Random(repr(('group', match.group(1))))
-    small_mode = group.getrandbits(PATTERNS)
+    biased = group.getrandbits(PATTERNS)
+    high = group.getrandbits(PATTERNS)
     position = int(match.group(2))
-    small = 0
-    for index in range(SMALL_BITS):
-        value = group.getrandbits(PATTERNS)
-        if index == position:
-            small = value
-    return (small_mode & small) | (~small_mode & plain & MASK)
+    low = [group.getrandbits(PATTERNS) for index in range(LOW_BITS)]
+    if position < LOW_BITS:
+        value = low[position]
+    else:
+        value = high
+    return (biased & value) | (~biased & plain & MASK)
 
 
 # A word whose ones or zeros are few tells little: two nets that differ only under a rare condition,
@@ -168,6 +213,17 @@ RARE = PATTERNS // 32
 def informative(signature):
     ones = bin(signature).count('1')
     return RARE <= ones <= PATTERNS - RARE
+
+
+def combinational(cell, pin, pins):
+    """A named cell's output is simulated from its inputs when its function reads inputs alone, as
+    a pad's core output or a multiplexer that the RTL instantiates does; a register's, a clock
+    gate's or a macro's output takes a word of its own."""
+    text = FUNCTIONS.get(cell, {}).get(pin)
+    if text is None:
+        return False
+    names = set(re.findall(r'[A-Za-z_]\w*', text))
+    return bool(names) and all(pins.get(name) in ('input', 'inout') for name in names)
 
 
 def evaluate(cell, pin, inputs):
@@ -255,7 +311,8 @@ class Netlist:
                 continue
             instance, pin, bit = self.driver[current]
             cell, pins = self.instances[instance]
-            if self.is_named(instance):
+            named = self.is_named(instance)
+            if named and not combinational(cell, pin, self.directions[cell]):
                 self.signatures[current] = word(instance, pin, bit)
                 stack.pop()
                 continue
@@ -272,7 +329,10 @@ class Netlist:
             if pending:
                 stack.extend(pending)
                 continue
-            self.signatures[current] = evaluate(cell, pin, inputs)
+            value = evaluate(cell, pin, inputs)
+            if named:
+                value = forced((instance, pin, bit), value)
+            self.signatures[current] = value
             stack.pop()
         return self.signatures[net]
 
@@ -338,12 +398,15 @@ def main():
     parser.add_argument('--routed', required=True, help='netlist of the routed database, whose gates may be reused')
     parser.add_argument('--out', required=True)
     parser.add_argument('--no-reuse', action='store_true', help='copy every cone down to named cells')
+    parser.add_argument('--witnesses', action='append', default=[],
+                        help='JSON list of witnesses, each {"leaves": {"INSTANCE/PIN": 0 or 1}}, set in the first patterns')
     parser.add_argument('--exact', help='file of group name patterns whose cones are copied down to named cells, '
                         'one a line, # starts a comment')
     parser.add_argument('--changed', help='points that differ by a formal comparison of the two netlists, '
                         'as "instance pin" lines, where pin "data" is a register or clock gate data input')
     args = parser.parse_args()
 
+    witnesses = read_witnesses(args.witnesses)
     directions = read_directions(args.lib)
     base = Netlist(args.base, args.top, directions)
     patched = Netlist(args.patched, args.top, directions)
@@ -374,6 +437,11 @@ def main():
         if patched.signature(net) != base.signature(base_endpoints[key]):
             changed.append((key, net))
     simulated = len(changed)
+    if witnesses:
+        unknown = sorted(set(WITNESS) - WITNESS_USED)
+        print('cones: %d witness patterns, %d of their %d inputs found' % (witnesses, len(WITNESS_USED), len(WITNESS)))
+        for name in unknown[:10]:
+            print('cones: witness input %s is no named output' % name)
 
     # Points that the formal comparison lists and the words did not show: a difference behind a
     # rare condition. A listed point that is no endpoint here is an error.

@@ -113,9 +113,28 @@ for path in args.netlists:
                 sys.exit(f"{path}: instance {name} appears twice")
             instances[name] = index
 
+    # A register endpoint of a netlist, NAME[N]$... or NAME$..., is found in a design that keeps
+    # registers as words (the reference) by the register whose Q is the whole net NAME.
+    word_cuts = {}
+
+    def word_register(instance, pin):
+        match = re.fullmatch(r"(.*?)(\[(\d+)\])?\$_\w+", instance)
+        if pin != "D" or not match:
+            return None
+        for index in range(header + 1, end):
+            span = connection_span(statements[index], "Q")
+            if span and statements[index][span[0]:span[1]].strip() == f"\\{match[1]}":
+                return index, None if match[3] is None else int(match[3])
+        return None
+
     # Every endpoint has to be there, cut or kept
     for endpoint in endpoints:
         index = instances.get(endpoint["instance"])
+        if index is None and not kept(endpoint["instance"]):
+            found = word_register(endpoint["instance"], endpoint["pin"])
+            if found:
+                word_cuts.setdefault(found[0], {})[found[1]] = port_name(endpoint["instance"], endpoint["pin"])
+                continue
         if index is None or connection_span(statements[index], endpoint["pin"]) is None:
             missing.append(f"{path}: {endpoint['instance']}/{endpoint['pin']}")
 
@@ -171,6 +190,22 @@ for path in args.netlists:
         if span:
             statement = statements[index]
             statements[index] = statement[:span[0]] + name + statement[span[1]:]
+
+    for index, bits in word_cuts.items():
+        statement = statements[index]
+        span = connection_span(statement, "D")
+        data = statement[span[0]:span[1]].strip()
+        if None in bits:
+            if len(bits) != 1:
+                sys.exit(f"{path}: register cut both whole and by bit")
+            replacement = bits[None]
+        else:
+            width = re.search(r"\.WIDTH\(32'd(\d+)\)", statement)
+            if not width or not re.fullmatch(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*", data):
+                sys.exit(f"{path}: cannot split the data input {data!r} of a register word")
+            select = (lambda bit: f"{data} [{bit}]") if data.startswith("\\") else (lambda bit: f"{data}[{bit}]")
+            replacement = "{" + ", ".join(bits.get(bit, select(bit)) for bit in range(int(width[1]) - 1, -1, -1)) + "}"
+        statements[index] = statement[:span[0]] + replacement + statement[span[1]:]
 
     # New ports
     opening, closing = statements[header].rsplit(")", 1)

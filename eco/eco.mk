@@ -52,17 +52,21 @@ eco-change: $(ECO_LAYOUT)/change.odb
 
 # The changed endpoints are those whose simulated words differ, together with those that a formal
 # comparison of the two synthesized netlists lists (make eco-changed), which finds a change behind
-# a rare condition too.
+# a rare condition too. Its witnesses, and those in eco/witnesses.json, set the first patterns, so
+# that new logic that differs from a gate of 1.1 only in such a case is not taken for it.
+# eco/witnesses.json holds the witnesses of points where make eco-paired once found the ECO's
+# netlist different from the patched one; with them the plan passes it. eco/exact.txt names groups
+# whose cones reuse no gate of 1.1.
 ECO_CHANGED = $(ECO_BUILD)/changed/changed.txt
 .PHONY: eco-changed
 eco-changed: $(ECO_CHANGED)
 $(ECO_CHANGED): $(NETLIST) $(ECO_NETLIST)
 
 $(ECO_LAYOUT)/plan.sha: $(ECO_NETLIST) $(FINAL_DEF) $(ECO_CHANGED) FORCE
-	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(FINAL_DIR)/$(TOP).v $(ECO_CHANGED) eco/exact.txt eco/cones.py,$(SYNTH_LIBS))
+	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(FINAL_DIR)/$(TOP).v $(ECO_CHANGED) $(ECO_BUILD)/changed/witnesses.json eco/witnesses.json eco/exact.txt eco/cones.py,$(SYNTH_LIBS))
 
 $(ECO_PLAN): $(ECO_LAYOUT)/plan.sha
-	$(PYTHON) eco/cones.py --base $(NETLIST) --patched $(ECO_NETLIST) --routed $(FINAL_DIR)/$(TOP).v --changed $(ECO_CHANGED) --exact eco/exact.txt \
+	$(PYTHON) eco/cones.py --base $(NETLIST) --patched $(ECO_NETLIST) --routed $(FINAL_DIR)/$(TOP).v --changed $(ECO_CHANGED) --witnesses $(ECO_BUILD)/changed/witnesses.json --witnesses eco/witnesses.json --exact eco/exact.txt \
 	    --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --out $@.new.json > $(ECO_LAYOUT)/plan.log 2>&1 \
 	    || { tail -5 $(ECO_LAYOUT)/plan.log; exit 1; }
 	@mv $@.new.tcl $(@:.json=.tcl)

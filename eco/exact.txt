@@ -2,7 +2,5 @@
 # 1.1 (eco/cones.py --exact). Reuse matches nets by their simulated words, and a gate that differs
 # from the new logic only under a rare condition has the same word. make eco-paired finds such a
 # difference formally; the groups below had one when their cones reused gates.
-# The register read multiplexer: queue_depth's bits differed at channel page addresses.
-u_core.u_registers
 # A collar's A_BIST_MEN differed in one BIST state.
 u_core.u_decoder.g_bank[[]1].u_a

@@ -31,50 +31,82 @@ except = [
     "_072611_",
     "_072748_",
     "_081195_",
+    "_082617_",
     "_082854_",
     "_082864_",
     "_082865_",
     "_082883_",
-    "_083310_",
-    "_083311_",
     "_083356_",
-    "_083363_",
-    "_083398_",
     "_083402_",
-    "_083406_",
-    "_083407_",
-    "_083408_",
+    "_083463_",
+    "_083475_",
+    "_083476_",
     "_083684_",
     "_083726_",
     "_084401_",
     "_091618_",
-    "_091946_",
-    "_092011_",
-    "_100028_",
+    "_091924_",
+    "_091989_",
+    "_092020_",
+    "_092021_",
+    "_092022_",
+    "_092023_",
+    "_092024_",
+    "_092496_",
+    "_099469_",
+    "_099470_",
+    "_099471_",
+    "_099472_",
+    "_099473_",
+    "_099474_",
+    "_099475_",
+    "_099613_",
+    "_099619_",
+    "_099634_",
+    "_099874_",
+    "_099875_",
+    "_099876_",
     "_100188_",
-    "_100189_",
+    "_100190_",
+    "_103504_",
+    "_103633_",
+    "_103634_",
+    "_103635_",
+    "_103636_",
+    "_103637_",
+    "_103638_",
+    "_103639_",
+    "_103640_",
+    "_103641_",
     "_103686_",
     "_103687_",
-    "_103700_",
+    "_103688_",
+    "_103691_",
     "_103768_",
     "_103769_",
     "_103770_",
     "_103771_",
+    "_103772_",
     "_103787_",
-    "_103788_",
-    "_103810_",
+    "_103789_",
+    "_103790_",
+    "_103791_",
     "_103820_",
+    "_103821_",
     "_103902_",
+    "_103903_",
     "_103904_",
     "_103912_",
     "_105910_",
     "_105935_",
+    "_106843_",
     "macro_clock_buffer18739",
     "macro_clock_buffer18740",
     "macro_clock_buffer18741",
     "macro_clock_buffer18742",
     "macro_clock_buffer18743",
     "macro_clock_buffer18744",
+    "rebuffer19947",
     "rebuffer8981",
     "remap20132",
     "remap20171",

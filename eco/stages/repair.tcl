@@ -30,7 +30,9 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells eco1_*]
-repair_routed $platform/rcx_patterns.rules 0.15 0.0 Metal5
+# One round: the second, a limit repair on the macros' output pins that no buffer can mend,
+# stopped the router with an internal error on this layout.
+repair_routed $platform/rcx_patterns.rules 0.15 0.0 Metal5 1
 unset_dont_touch [get_cells *]
 foreach inst $held {
     $inst setPlacementStatus PLACED
