@@ -182,6 +182,7 @@ eco-own-checks:
 	@status=0; RTL_DIR=$(ECO_SRC)/rtl $(checks_make) own-checks $(ECO_CHECK_VARS) || status=1; \
 	$(checks_make) bist-read-paths || status=1; \
 	$(checks_make) bist-read-paths $(ECO_CHECK_VARS) || status=1; \
+	$(checks_make) eco-paired || status=1; \
 	$(checks_make) eco-equivalence || status=1; \
 	$(checks_make) eco-unchanged || status=1; \
 	$(checks_make) eco-scan-guard || status=1; \
