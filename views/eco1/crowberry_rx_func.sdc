@@ -40,9 +40,15 @@ set_input_delay -clock adc_clk -max 14.0 $adc_inputs
 set_input_delay -clock adc_clk -min 2.0 $adc_inputs
 
 # SPI, against spi_sck at the pins
-set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sck -max 40.0 $spi_inputs
-set_input_delay -clock spi_sck -min 0.0 $spi_inputs
+# Mode 0: the host changes MOSI after the falling SCK edge, valid within 40 ns, and the port samples
+# it on the rising edge.
+set_input_delay -clock spi_sck -clock_fall -max 40.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports spi_mosi]
+# spi_cs_n changes only while SCK is low and falls at least 50 ns before the first rising edge.
+# With SCK low for its 50 ns minimum, that is at the falling edge at the latest and the earliest,
+# which times its release of the shift side's reset against both SCK edges.
+set_input_delay -clock spi_sck -clock_fall -max 0.0 [get_ports spi_cs_n]
+set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports spi_cs_n]
 # MISO leaves a falling-edge flop, so the 35 ns budget leaves it half a period less 35 ns.
 set_output_delay -clock spi_sck -max 35.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
