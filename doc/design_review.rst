@@ -414,3 +414,65 @@ cycle by cycle in shift, capture and BIST, and at the slow and fast corners.
        the macros' clock input power remains.
      - none
      - open
+
+
+Faults of 1.1 mended in 1.2
+===========================
+
+Three faults of 1.1's RTL and one constraint weaker than the requirement,
+found after 1.1 was laid out. Each is mended in ECO 1 (``doc/eco1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 27 18 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R27
+     - A block whose carrier is gone at its end is lost. ``demod_sync``
+       clears ``in_block`` on the edge that takes decision 4,095, and the
+       packer raises ``wr_valid`` for the last word only on the next edge. In
+       the cycle between, neither is set, so with no carrier ``receiving``
+       falls, the datapath gate closes, the last word is never written and
+       ``block_done`` never pulses. A threshold write inside a block and a
+       fade-out both show it.
+     - high
+     - ``receiving`` ends only with no carrier, no sync word found or block
+       in progress, no bit strobe on its way to the packer (``framing``) and
+       no write pending.
+     - ``+test=carrier_loss``
+     - bench written: fails on 1.1's RTL, passes on 1.2's
+   * - R28
+     - ``queue_depth`` reads 7 with eight full halves waiting. The scheduler
+       left entry ``current`` out of ``waiting`` in every state but ``IDLE``,
+       and in ``DECODE`` and ``WRITE`` that half may already hold a new
+       block.
+     - low
+     - ``current`` is left out only in ``LOAD``.
+     - ``+test=queue_depth``
+     - bench written: fails on 1.1's RTL, passes on 1.2's
+   * - R29
+     - ``schedule_overrun`` fires on a legal threshold write. A carrier
+       brought by a write restarts the datapath in any cycle, one holding
+       ``sample_valid`` included, while ``busy`` is still the value left when
+       the gate closed; the restart clears the schedule on that edge.
+     - low
+     - The assertion leaves out the restart cycle and still catches a strobe
+       inside a running schedule.
+     - ``+test=threshold_writes``, with assertions on in the bench
+     - bench written: fails on 1.1's RTL, passes on 1.2's
+   * - R30
+     - ``spi_mosi`` and ``spi_cs_n`` were timed from the rising SCK edge, so
+       the 40 ns budget left 57 ns where a mode 0 host launching on the
+       falling edge leaves 7 ns.
+     - medium
+     - ``spi_mosi`` is timed from the falling edge (0 to 40 ns) and
+       ``spi_cs_n`` at the falling edge (0 ns both ways, so 50 ns before the
+       next rising edge at 10 MHz), in func and bist at every corner.
+     - sign-off slack of both levels
+     - passes on 1.1's layout: ``spi_mosi`` setup +1.572 ns (slow corner),
+       ``spi_cs_n`` removal into the MISO flop +0.067 ns (fast corner)

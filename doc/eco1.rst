@@ -6,15 +6,23 @@ Release 1.2 is the routed chip of 1.1 with one engineering change. It answers
 three findings of the design review that needed RTL, which the freeze of 1.1
 did not allow: R19 (macros enabled in scan shift), R15 (BIST reads untimed from
 the clock that runs them) and R20 (energy detectors clocked on every cycle).
-The frozen design is still built as it was, so ``make`` rebuilds 1.1 to its
-released checksums, and the change is a patch and a set of scripted stages on
-its routed database.
+It also mends three faults of 1.1's RTL (R27 to R29): a block whose carrier
+was gone at its end was lost, STATUS.queue_depth read one short, and a design
+assertion fired on a legal register write. The frozen design is still built
+as it was, so ``make`` rebuilds 1.1 to its released checksums, and the change
+is a set of patches and scripted stages on its routed database.
 
-The patch is ``eco/eco1.patch``. ``make eco-src`` applies it to a copy of the
-locked RTL and testbench under ``build/eco/src``, and ``eco/design.json`` is
-the design file of that copy. ``signoff/crowberry_rx_eco1.toml`` signs the
-changed chip off with the same locked limits, as the level
-``crowberry_rx-eco1``.
+The patches are ``eco/eco1.patch`` (R15, R19, R20), ``eco/mends.patch`` (the
+RTL mends) and ``eco/mends-tb.patch`` (their bench runs). ``make eco-src``
+applies them in that order to a copy of the locked RTL and testbench under
+``build/eco/src``, and ``eco/design.json`` is the design file of that copy.
+``signoff/crowberry_rx_eco1.toml`` signs the changed chip off with the same
+locked limits, as the level ``crowberry_rx-eco1``.
+
+The SPI inputs are timed from the falling SCK edge in both levels (R30).
+The layout of 1.1 is rebuilt from the constraints it was built with
+(``constraints/frozen/func.sdc``), and the ECO's stages, sign-off and every
+timing check read ``constraints/``.
 
 
 The change
@@ -36,8 +44,18 @@ Each demodulator's energy gate opens on ``energy_restart``, or on
 ``sample_valid`` while the channel is enabled, and during reset as before
 (R24). These are exactly the edges on which the detector's registers load.
 
-The ECO adds no flop and no port. Pins, pads, the register map and every
-timing budget are those of 1.1.
+A demodulator ends ``receiving`` only when it has no carrier and the sync
+search and packer have nothing in flight: ``demod_sync`` gives ``framing``
+(a sync word found, a block in progress, or the last bit strobe on its way to
+the packer), and the packer's write must have been taken (R27). The decoder
+scheduler leaves only the entry being loaded out of ``waiting``, so a half
+that fills again while the decoder works on its previous block is counted in
+``queue_depth`` (R28). The datapath's ``schedule_overrun`` assertion leaves out
+the restart cycle, whose ``busy`` may be left from before the gate closed
+(R29).
+
+The ECO adds no flop and no port. Pins, pads and the register map are those
+of 1.1.
 
 Hunks
 -----
@@ -74,6 +92,20 @@ Hunks
        (``make eco-scan-guard``), since sign-off's bench may not reach into
        the design
      - R19, R22
+   * - ``rtl/demod_sync.sv``, ``rtl/channel_demod.sv`` (``mends.patch``)
+     - ``framing`` output; ``receiving`` ends on ``!carrier && !framing &&
+       !wr_valid``
+     - R27
+   * - ``rtl/decoder_scheduler.sv`` (``mends.patch``)
+     - ``waiting`` leaves out ``current`` only in ``LOAD``
+     - R28
+   * - ``rtl/demod_datapath.sv`` (``mends.patch``)
+     - ``schedule_overrun`` checks no strobe in the restart cycle
+     - R29
+   * - ``tb/crowberry_rx_tb.sv``, ``tb/run.sh`` (``mends-tb.patch``)
+     - ``+test=carrier_loss``, ``+test=queue_depth``,
+       ``+test=threshold_writes``; the bench is built with assertions on
+     - R27, R28, R29
 
 
 Stages
@@ -84,19 +116,37 @@ Stages
 ``make eco-synth``
   The patched copy, synthesized with the base's script and settings.
 
+``make eco-changed``
+  The synthesized netlists before and after the patches are compared by the
+  equivalence checker with registers paired by name, in one sweep over every
+  compare point. The points that differ are the changed endpoints: 56, that is
+  11 each of ``A_MEN``, ``A_BIST_MEN``, ``A_BIST_CLK`` and the macro gates'
+  ``GATE``, the four energy gates' ``GATE``, the four demodulators'
+  ``receiving`` and ``bus_rdata`` bits 9 to 12 (``queue_depth`` in STATUS).
+  For each the checker gives a witness, the values of the point's cone
+  inputs that show the change.
+
 ``make eco-plan`` (``eco/cones.py``)
-  Register, clock gate, macro and pad names match between the two
-  synthesized netlists, while gate and net names do not, and the mapper
-  covers unchanged logic differently from one run to the next. Both netlists
-  are therefore simulated on the same 4,096 random patterns at every named
-  output and input port, and an input pin of a named cell whose word differs
-  is a changed endpoint. Its new cone is cut at every net whose word a gate
-  of the routed 1.1 netlist already carries, where the ECO reuses that gate.
+  Register, clock gate, macro and pad names match between the synthesized
+  netlists and the routed one, while gate and net names do not, and the
+  mapper covers unchanged logic differently from one run to the next. The
+  netlists are therefore simulated on 4,096 patterns at every named output and
+  input port. The first patterns are the witnesses of ``make eco-changed`` and
+  those kept in ``eco/witnesses.json``; in half of the rest every multi-bit
+  register holds a value below 32 or one with its upper bits all 1, so that
+  register addresses and counter ends are met. A named cell whose function
+  reads its inputs alone, such as a pad or an instantiated multiplexer, is
+  simulated from them. An input pin of a named cell whose word differs, or
+  that the formal comparison lists, is a changed endpoint. Its new cone is
+  cut at every net whose word a gate of the routed 1.1 netlist already
+  carries, where the ECO reuses that gate, unless the word has few ones or few
+  zeros, or the group is named in ``eco/exact.txt`` (the collar of bank 1 A).
   The words are taken from the routed netlist itself, because repair there
-  turned some kept inverters into the second of an inverter pair. The plan
-  has 48 endpoints (11 each of ``A_MEN``, ``A_BIST_MEN``, ``A_BIST_CLK`` and
-  the macro gates' ``GATE``, and the four energy gates' ``GATE``), 72 new
-  gates and 89 reused nets.
+  turned some kept inverters into the second of an inverter pair. Equal words
+  are no proof, so ``make eco-paired`` proves the result (below): without the
+  witnesses, gates reused by their words differed from the new logic at
+  channel page addresses and at a full queue. The plan has 56 endpoints, 216
+  new gates and 209 reused nets.
 
 ``make eco-change`` (``eco/stages/change.tcl``)
   Reads the routed database of 1.1, removes the fill cells and opens an
@@ -119,62 +169,66 @@ Stages
 
 ``make eco-repair`` (``eco/stages/repair.tcl``)
   Timing on extracted wires in the func and shift scenes at the slow and
-  fast corners, then repair with the route stage's setup margin (0.15 ns) and
-  no hold margin. Every cell of 1.1 is held against resizing and movement, so
-  only the ECO's gates and the buffers that repair adds change. A hold margin
-  of 0.02 ns (commit b21167e) also buffered 1.1's own paths that meet hold by
-  less than that in this extraction, 74 buffers nearly all on scan inputs,
-  although 1.1 holds at sign-off, so the margin was dropped and the hold of
-  the changed endpoints is reported instead.
+  fast corners, then one round of repair with the route stage's setup margin
+  (0.15 ns) and no hold margin. Every cell of 1.1 is held against resizing and
+  movement, so only the ECO's gates and the buffers that repair adds change.
+  A hold margin would also buffer 1.1's own paths that meet hold by less than
+  it in this extraction, although 1.1 holds at sign-off, so there is none, and
+  the hold of the changed endpoints is reported instead. A second round, a
+  limit repair on macro output pins that no buffer mends, stopped the router
+  with an internal error (``tools/README.rst``).
 
 ``make eco-final eco-gds eco-views``
   Final database and netlists, GDS with the base's seal ring, fill and the
   hand-off views, with the base's scripts and the ECO's folders.
 
-Counts of ``make eco-change eco-repair`` with ``THREADS=8`` on commit
-b75a401, and on b21167e, the layout of the ECO's whole run:
+Counts of ``make eco-change eco-repair`` with ``THREADS=8``:
 
-=============================================  ==========  ==========
-Item                                           b75a401     b21167e
-=============================================  ==========  ==========
-gates added by the change                      72          72
-tap buffers added by the change                12          23
-cells of 1.1 removed                           21          58
-nets routed again by the change                198         193
-hold buffers added by repair                   27          90
-slew and load buffers added by repair          4           4
-cells of 1.1 resized or moved                  0           0
-new gates placed, median distance from aim     38 um       34 um
-new gates placed, largest distance from aim    72 um       60 um
-router violations after detailed routing       0           0
-sign-off frozen: cells added, removed          115, 21     189, 58
-worst clk hold before repair, slow corner      -0.086 ns   -0.389 ns
-=============================================  ==========  ==========
+=============================================  ==========
+Item                                           Count
+=============================================  ==========
+gates added by the change                      216
+tap buffers added by the change                11
+cells of 1.1 removed                           91
+nets routed again by the change                500
+chains of 1.1 kept in front of an endpoint     24
+limit buffers added by repair                  20
+cells resized by repair (ECO gates)            3
+hold buffers added by repair                   31
+cells of 1.1 resized or moved                  0
+new gates placed, median distance from aim     34.5 um
+new gates placed, largest distance from aim    71.9 um
+router violations after detailed routing       0
+=============================================  ==========
 
-The 21 removed cells are 14 gates of the old enables and seven buffers, six
-of them the old ``A_BIST_CLK`` leaf drivers. The frozen check lists them under
+The 91 removed cells are the gates and buffers of 1.1 whose outputs the
+changed endpoints no longer read. The frozen check lists them under
 ``except``, and ``eco/frozen_except.py --check`` holds that list to the
-stage's counts. After repair the stage's own extraction gives, for clk in
-the functional mode, hold +0.320 ns at the slow corner and +0.107 ns at the
-fast one and setup +0.843 ns. Sign-off on this layout (``--only
-frozen,equiv,electrical,slack,clocks,routing``) passed every item, with setup
-+0.620 ns and hold +0.093 ns.
+stage's counts. Before repair the stage's extraction reads setup -0.646 ns for
+clk (the copied STATUS read paths) and hold -0.074 ns at the removal check of
+``spi_cs_n`` into the falling-edge MISO flop, which the corrected SPI
+constraints time for the first time (sign-off reads +0.067 ns there on 1.1's
+layout). After repair it reads setup +0.233 ns and hold +0.099 ns for clk in
+the functional mode.
 
 
 Checks of the change
 ====================
 
-``make eco-equivalence`` proves the final netlist of the ECO equal to the
-patched RTL in the functional mode (``scan_en`` and ``test_mode`` held at 0).
-The same check against the RTL of 1.1 fails, as it must, and names exactly
-the 48 endpoints of the plan as the points that differ, but leaves the rest
-undecided. ``make eco-unchanged`` settles the rest: it cuts the 44 macro pins
-and macro gate enables of the plan in both designs, drives each from an input
-of its own, and proves the ECO's final netlist equal to the RTL of 1.1
-everywhere else. The four energy gates stay connected, and the detectors'
-``average`` registers are brought out and compared at every value, so they
-load on exactly the edges on which they loaded in 1.1
-(``runs/2026-12-26-eco1-unchanged.rst``).
+``make eco-paired`` proves the final netlist of the ECO equal to the
+synthesized netlist of the patched RTL, register by register, with
+``scan_en`` and ``test_mode`` held at 0, in seconds; on a failure it lists
+every point that differs with a witness. ``make eco-equivalence`` proves the
+final netlist equal to the patched RTL in the functional mode. The same check
+against the RTL of 1.1 fails, as it must. ``make eco-unchanged`` then cuts the
+52 endpoints of the plan other than the energy gates in both designs (macro
+pins, macro gate enables, and the data inputs of ``receiving`` and
+``bus_rdata`` bits 9 to 12, which it finds in the word-level reference by the
+register's output net), drives each from an input of its own, and proves the
+ECO's final netlist equal to the RTL of 1.1 everywhere else. The four energy
+gates stay connected, and the detectors' ``average`` registers are brought out
+and compared at every value, so they load on exactly the edges on which they
+loaded in 1.1.
 
 ``make bist-read-paths`` reports, for each macro, the worst path from
 ``A_DOUT`` into its read register in the bist mode, with the latency of
@@ -206,3 +260,25 @@ macro while random data shifts through all four chains. On the netlist of 1.1
 it fails (15,157 samples with an enable high and 10,509 of 12,123
 ``A_BIST_EN`` changes under an enable), and on the ECO's netlist it passes
 (0 samples with an enable high, 12,123 changes, none under an enable).
+
+The three bench runs of ``mends-tb.patch`` each fail on the sources with
+``eco1.patch`` alone and pass with ``mends.patch`` (sign-off's bench on the
+patched copy, ``make eco-function``):
+
+``+test=carrier_loss``
+  Channel 1's carrier goes at block symbol 800 by a threshold write, and
+  channel 0's signal stops at block symbol 2,033. Without the mend neither
+  block is counted (``CH_STATUS`` blocks 0) and no payload arrives; with it
+  both are decoded and channel 1's payload equals the sent bits.
+
+``+test=queue_depth``
+  Four slots held, the decoder waiting with channel 0's second block, and
+  eight halves full behind it. STATUS reads 0x00F11 (queue_depth 7) without
+  the mend and 0x01111 (8) with it; once the slots are released all 13
+  payloads come out in the order of their block ends.
+
+``+test=threshold_writes``
+  Channel 2 in carrier sense, its threshold written down and up again at
+  random points of the sample period. Without the mend ``schedule_overrun``
+  fails within the first repeats; with it no assertion fires in 909,444
+  cycles.

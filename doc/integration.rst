@@ -53,11 +53,14 @@ in them, because the functional constraints hold ``test_mode``, ``scan_en``
 and ``scan_in`` at 0.
 
 The GDS is written without time stamps, so a rebuild of the same layout gives
-the same file and the same checksum. The views in ``views/`` are those of the
-release 1.1 (commit 7f63e78, whose layout is that of commit d9522c1). Its
-GDS has the SHA-256 9a5651b5..., netlist 6c5f1f35... and typical SPEF
-58f33b07... (the whole list is ``views/crowberry_rx.sha256`` and the
-release record, ``runs/2026-12-26-release-1.1.rst``). The checksums of
+the same file and the same checksum. The views in ``views/`` are those of
+release 1.1's layout (commit 7f63e78, whose layout is that of commit d9522c1),
+with the func and bist SDC written from the current constraints, which time
+``spi_mosi`` and ``spi_cs_n`` from the falling SCK edge; release 1.1 shipped
+them timed from the rising edge. The GDS has the SHA-256 9a5651b5...,
+netlist 6c5f1f35... and typical SPEF 58f33b07..., as released (the whole
+list is ``views/crowberry_rx.sha256``, and the release record,
+``runs/2026-12-26-release-1.1.rst``, gives 1.1's). The checksums of
 release 1.0's views are listed in its record
 (``runs/2026-12-26-release-1.0.rst``).
 

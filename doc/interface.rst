@@ -9,9 +9,10 @@ slots and runs memory BIST, all through one register page and one memory
 window. A level interrupt tells the host when a payload is ready or something
 needs attention.
 
-This document describes release 1.2, whose pins, port timing and registers
-are those of release 1.1. Where 1.1 behaved differently, the section says
-so.
+This document describes release 1.2, whose pins and registers are those of
+release 1.1. Its port timing is 1.1's, with ``spi_mosi`` and ``spi_cs_n``
+timed from the falling SCK edge as a mode 0 host drives them. Where 1.1
+behaved differently, the section says so.
 
 
 Ports
@@ -226,7 +227,9 @@ Bits    Field            Meaning
 7:4     receiving        channel ch runs its whole datapath
 8       decoder_busy     the decoder has a block in progress
 12:9    queue_depth      full buffer halves waiting for the decoder, not counting
-                         the block that the decoder is loading, 0 to 8
+                         the block that the decoder is loading, 0 to 8 (1.1
+                         also left out a half that filled again while the
+                         decoder worked on its previous block)
 13      bist_running     BIST runs
 14      adc_in_reset     the ADC capture is in reset (seen in the ``clk`` domain)
 ======= ================ ========================================================

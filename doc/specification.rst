@@ -16,12 +16,16 @@ The pins and registers, as the host sees them, are specified in the interface
 specification.
 
 This specification describes release 1.2. It is release 1.1 with ECO 1,
-which was made on the routed chip of 1.1 and changes three things. The SRAM
-wrappers hold the macro enables low in test mode, each macro's two clock
-pins share its gated clock, and the energy detectors' gates open only on the
-cycles in which the detectors load. The ECO adds no flop and no port, and
-the pins, pads, timing budgets and register map are those of 1.1. Where 1.1
-behaved differently, the section says so.
+which was made on the routed chip of 1.1. The SRAM wrappers hold the macro
+enables low in test mode, each macro's two clock pins share its gated clock,
+and the energy detectors' gates open only on the cycles in which the
+detectors load. The ECO also mends three faults of 1.1: a demodulator keeps
+receiving until no block or write is in flight, STATUS.queue_depth counts a
+half that fills again while the decoder works on its previous block, and a
+design assertion no longer fires on a legal threshold write. The ECO adds no
+flop and no port, and the pins, pads, timing budgets and register map are
+those of 1.1; the SPI inputs are now timed from the falling SCK edge, as a
+mode 0 host drives them. Where 1.1 behaved differently, the section says so.
 
 
 Units and data flow
@@ -159,7 +163,9 @@ buffer half for the next block are kept. A receiving channel goes back to
 carrier sense in the first cycle in which it has no carrier, no sync word
 found or block in progress, no decision on its way to the packer and no
 buffer write pending. A block in progress is therefore always finished, even
-when its carrier ends with its last symbol. Clearing the enable bit stops the
+when its carrier ends with its last symbol. Release 1.1 could end receiving in
+the cycle between the block's last decision and its last write, and so lost a
+block whose carrier was gone at its end (design review, R27). Clearing the enable bit stops the
 channel at once and abandons a block in progress, and the channel starts
 afresh when it is enabled again.
 
