@@ -169,8 +169,11 @@ Stages
 
 ``make eco-repair`` (``eco/stages/repair.tcl``)
   Timing on extracted wires in the func and shift scenes at the slow and
-  fast corners, then one round of repair with the route stage's setup margin
-  (0.15 ns) and no hold margin. Every cell of 1.1 is held against resizing and
+  fast corners, then one round of repair with a setup margin of 0.45 ns and
+  no hold margin. The margin covers the 0.3 ns by which this extraction read
+  a path of 1.1 better than sign-off, from ``bus_addr`` to ``bus_rdata[14]``,
+  whose decode net the new gates load (+0.233 ns here and -0.072 ns at
+  sign-off with the route stage's 0.15 ns). Every cell of 1.1 is held against resizing and
   movement, so only the ECO's gates and the buffers that repair adds change.
   A hold margin would also buffer 1.1's own paths that meet hold by less than
   it in this extraction, although 1.1 holds at sign-off, so there is none, and
@@ -193,7 +196,7 @@ cells of 1.1 removed                           91
 nets routed again by the change                500
 chains of 1.1 kept in front of an endpoint     24
 limit buffers added by repair                  20
-cells resized by repair (ECO gates)            3
+cells resized by repair (ECO gates)            7
 hold buffers added by repair                   31
 cells of 1.1 resized or moved                  0
 new gates placed, median distance from aim     34.5 um
@@ -208,7 +211,7 @@ stage's counts. Before repair the stage's extraction reads setup -0.646 ns for
 clk (the copied STATUS read paths) and hold -0.074 ns at the removal check of
 ``spi_cs_n`` into the falling-edge MISO flop, which the corrected SPI
 constraints time for the first time (sign-off reads +0.067 ns there on 1.1's
-layout). After repair it reads setup +0.233 ns and hold +0.099 ns for clk in
+layout). After repair it reads setup +0.424 ns and hold +0.099 ns for clk in
 the functional mode.
 
 

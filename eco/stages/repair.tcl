@@ -13,7 +13,7 @@ extract_for_timing $platform/rcx_patterns.rules
 puts "Before repair"
 report_scenes
 
-# Repair with the route stage's setup margin and no hold margin
+# Repair with a setup margin and no hold margin
 # A hold margin would also buffer paths of 1.1 that meet hold by less than the margin in this
 # extraction (0.02 ns put 74 buffers, nearly all on scan inputs of 1.1's registers), and the
 # routed chip of 1.1 already holds at sign-off. The ECO's own paths are reported below.
@@ -31,8 +31,10 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells eco1_*]
 # One round: the second, a limit repair on the macros' output pins that no buffer can mend,
-# stopped the router with an internal error on this layout.
-repair_routed $platform/rcx_patterns.rules 0.15 0.0 Metal5 1
+# stopped the router with an internal error on this layout. The setup margin is 0.45 ns: this
+# extraction read 0.3 ns more setup slack than sign-off on a path of 1.1 whose decode net the new
+# gates load (bus_addr to bus_rdata[14], +0.233 here and -0.072 at sign-off with 0.15 ns).
+repair_routed $platform/rcx_patterns.rules 0.45 0.0 Metal5 1
 unset_dont_touch [get_cells *]
 foreach inst $held {
     $inst setPlacementStatus PLACED
