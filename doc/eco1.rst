@@ -211,8 +211,8 @@ stage's counts. Before repair the stage's extraction reads setup -0.646 ns for
 clk (the copied STATUS read paths) and hold -0.074 ns at the removal check of
 ``spi_cs_n`` into the falling-edge MISO flop, which the corrected SPI
 constraints time for the first time (sign-off reads +0.067 ns there on 1.1's
-layout). After repair it reads setup +0.424 ns and hold +0.099 ns for clk in
-the functional mode.
+layout). After repair its worst slacks over the scenes are setup +0.424 ns
+and hold +0.099 ns.
 
 
 Checks of the change
