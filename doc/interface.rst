@@ -122,7 +122,9 @@ The first word is fetched after edge 24, and each further word when the one
 before it is loaded for shifting (edges 32, 64, and so on). A register is
 read as it stands after the third ``clk`` edge that follows that SCK edge, or
 after the fourth when the synchronizer misses the first. A frame-buffer word
-is read from the memory at the fifth ``clk`` edge, or the sixth. The value
+is read from the memory at the fifth ``clk`` edge, or the sixth (1,787
+register and 1,284 window reads simulated on the 1.2 RTL; commit f6cb77b
+gives the method). The value
 shifted out is that value, not the one while it shifts. Reads have no side
 effects, so a read cut short loses nothing.
 
@@ -368,7 +370,9 @@ Inside a block of random data the frequency estimate stays within 200 units
 (11 kHz) of the carrier offset, for offsets up to 40 kHz either way and a
 signal-to-noise ratio of 11 dB or more at the ADC. It strays further on
 weaker signals and does not follow the offset on other signals, such as a
-plain tone (specification, section Demodulator).
+plain tone (specification, section Demodulator). The bound rests on 106
+blocks simulated on the 1.2 RTL with probes outside the repository (worst
+178 units; commit f6cb77b gives the method).
 
 A disabled channel reads carrier, receiving and in_block 0 and keeps its
 frequency and blocks. The whole register reads 0 while the channel is in
@@ -442,7 +446,8 @@ A run goes as follows:
    SCK edge of the last bit of the BIST_CONTROL write to the rise of ``irq``
    with bist_done unmasked. BIST_STATUS.done is set two cycles before that and
    IRQ_STATUS.bist_done one cycle before. A request synchronizer that misses
-   its first ``clk`` edge adds one cycle.
+   its first ``clk`` edge adds one cycle. (Simulated on the 1.2 RTL; commit
+   f6cb77b gives the method.)
 4. Read BIST_STATUS, then write CONTROL to release the units.
 
 While BIST is idle, a start is refused unless all six reset bits of CONTROL
