@@ -19,7 +19,8 @@ eco-src: $(ECO_SRC)/applied.sha
 eco-synth: $(ECO_NETLIST)
 
 # Patched copy
-# Remade whenever the patch or a locked source changes, from a fresh copy.
+# Remade whenever the patch or a locked source changes, from a fresh copy. The copy's tb/run.sh
+# finds the reference vectors through a link to tests/.
 $(ECO_BUILD)/src.sha: FORCE
 	$(call stamp,$(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.sh tb/models/*.v),)
 
@@ -28,6 +29,7 @@ $(ECO_SRC)/applied.sha: $(ECO_BUILD)/src.sha
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	for p in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$p || exit 1; done
+	ln -s $(CURDIR)/tests $(ECO_SRC)/tests
 	cp $< $@
 
 # Synthesis of the patched copy, with the base's script and settings
