@@ -49,11 +49,17 @@ set_input_delay -clock adc_clk -min 2.0 $adc_inputs
 # it on the rising edge.
 set_input_delay -clock spi_sck -clock_fall -max 40.0 [get_ports spi_mosi]
 set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports spi_mosi]
-# spi_cs_n changes only while SCK is low and falls at least 50 ns before the first rising edge.
-# With SCK low for its 50 ns minimum, that is at the falling edge at the latest and the earliest,
-# which times its release of the shift side's reset against both SCK edges.
-set_input_delay -clock spi_sck -clock_fall -max 0.0 [get_ports spi_cs_n]
-set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports spi_cs_n]
+# spi_cs_n falls at least 50 ns before the first rising SCK edge and changes only while SCK is low.
+# The latest change is therefore 50 ns after a rising edge, and the earliest is taken at the
+# rising edge itself, which is earlier than the rule allows.
+set_input_delay -clock spi_sck -max 50.0 [get_ports spi_cs_n]
+set_input_delay -clock spi_sck -min 0.0 [get_ports spi_cs_n]
+# The MISO flop is the only one on the falling edge, and spi_cs_n releases its reset. Its first
+# falling edge after spi_cs_n falls comes after the first rising edge, so at least 100 ns after the
+# release at 10 MHz, and the recovery check is taken one period later than the default edge. The
+# removal check stays on the falling edge before the change.
+set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
+set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
 # MISO leaves a falling-edge flop, so the 35 ns budget leaves it half a period less 35 ns.
 set_output_delay -clock spi_sck -max 35.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
