@@ -471,8 +471,11 @@ found after 1.1 was laid out. Each is mended in ECO 1 (``doc/eco1.rst``).
        falling edge leaves 7 ns.
      - medium
      - ``spi_mosi`` is timed from the falling edge (0 to 40 ns) and
-       ``spi_cs_n`` at the falling edge (0 ns both ways, so 50 ns before the
-       next rising edge at 10 MHz), in func and bist at every corner.
-     - sign-off slack of both levels
-     - passes on 1.1's layout: ``spi_mosi`` setup +1.572 ns (slow corner),
-       ``spi_cs_n`` removal into the MISO flop +0.067 ns (fast corner)
+       ``spi_cs_n`` from the rising edge (0 to 50 ns, so at least 50 ns
+       before the next rising edge at 10 MHz), in func and bist at every
+       corner. The MISO flop's recovery from ``spi_cs_n`` is taken one period
+       later, since its first falling edge follows the first rising edge.
+     - sign-off slack of both levels; the multicycle's host rule by
+       assertions in 1.2's SPI host model (``tb/spi_master.sv``)
+     - passes: slack 57 of 57 in both levels; ``spi_mosi`` setup +1.572 ns
+       at the slow corner on 1.1's layout (``runs/2026-12-27-eco1-mends.rst``)

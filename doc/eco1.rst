@@ -19,7 +19,8 @@ applies them in that order to a copy of the locked RTL and testbench under
 ``signoff/crowberry_rx_eco1.toml`` signs the changed chip off with the same
 locked limits, as the level ``crowberry_rx-eco1``.
 
-The SPI inputs are timed from the falling SCK edge in both levels (R30).
+In both levels ``spi_mosi`` is timed from the falling SCK edge and
+``spi_cs_n`` at least 50 ns before the rising edge (R30).
 The layout of 1.1 is rebuilt from the constraints it was built with
 (``constraints/frozen/func.sdc``), and the ECO's stages, sign-off and every
 timing check read ``constraints/``.
@@ -106,6 +107,11 @@ Hunks
      - ``+test=carrier_loss``, ``+test=queue_depth``,
        ``+test=threshold_writes``; the bench is built with assertions on
      - R27, R28, R29
+   * - ``tb/spi_master.sv`` (``mends-tb.patch``)
+     - assertions of the host rules that the SPI constraints rely on:
+       ``spi_cs_n`` changes only with SCK low, SCK rises at least 50 ns and
+       first falls at least 100 ns after ``spi_cs_n`` falls
+     - R30
 
 
 Stages

@@ -1,3 +1,4 @@
+diff -ruN a/tb/crowberry_rx_tb.sv b/tb/crowberry_rx_tb.sv
 --- a/tb/crowberry_rx_tb.sv
 +++ b/tb/crowberry_rx_tb.sv
 @@ -1463,9 +1463,176 @@
@@ -197,6 +198,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      expect_true(irq_watch.quiet_violations == 0, "irq rose while it had to stay low");
+diff -ruN a/tb/run.sh b/tb/run.sh
 --- a/tb/run.sh
 +++ b/tb/run.sh
 @@ -10,7 +10,8 @@
@@ -229,3 +231,37 @@
  )
  
  failed=0
+diff -ruN a/tb/spi_master.sv b/tb/spi_master.sv
+--- a/tb/spi_master.sv
++++ b/tb/spi_master.sv
+@@ -36,6 +36,30 @@
+       words[i] = '0;
+   end
+ 
++  // Host rules that the chip's constraints rely on (interface, SPI transactions): spi_cs_n
++  // changes only while SCK is low and falls at least 50 ns before the first rising edge, so
++  // the first falling edge after it, which clocks the MISO flop out of reset, comes at least
++  // a period (100 ns at 10 MHz) after it.
++  realtime last_cs_fall = -1.0e9;
++  always @(spi_cs_n) begin
++    host_cs_sck_low: assert (spi_sck == 1'b0)
++      else $error("spi host: spi_cs_n changed with SCK high at %0t", $realtime);
++    if (spi_cs_n == 1'b0)
++      last_cs_fall = $realtime;
++  end
++  always @(posedge spi_sck) begin
++    if (spi_cs_n == 1'b0) begin
++      host_cs_lead: assert ($realtime - last_cs_fall >= 50.0)
++        else $error("spi host: SCK rose %0.1f ns after spi_cs_n fell", $realtime - last_cs_fall);
++    end
++  end
++  always @(negedge spi_sck) begin
++    if (spi_cs_n == 1'b0) begin
++      host_first_fall: assert ($realtime - last_cs_fall >= 100.0)
++        else $error("spi host: SCK fell %0.1f ns after spi_cs_n fell", $realtime - last_cs_fall);
++    end
++  end
++
+   // One bit: MOSI set while SCK is low, MISO taken at the rising edge
+   task automatic shift_bit(input logic out_bit, output logic in_bit);
+     spi_mosi = out_bit;
