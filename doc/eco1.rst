@@ -247,16 +247,16 @@ the slow corner, so the timed path starts at a clock edge that does not clock
 the read. On the ECO's layout the two pins are on one net in all 11 macros.
 Worst setup slack at the slow corner and hold slack at the fast corner, with
 the views' parasitics (``make views`` on 1.1's layout, ``make eco-views`` on
-the layout of b75a401):
+the ECO's layout, commit 4eab886):
 
 ==========  =====================  =====================  ==================
 Type        1.1, from ``A_CLK``    1.1, moved to          1.2, from
             (setup / hold, ns)     ``A_BIST_CLK``,        ``A_CLK`` =
                                    estimate               ``A_BIST_CLK``
 ==========  =====================  =====================  ==================
-512x64      2.030 / 1.807          1.217 / 1.928          1.992 / 1.819
+512x64      2.030 / 1.807          1.217 / 1.928          2.006 / 1.817
 512x32      2.234 / 1.770          1.351 / 2.022          2.186 / 1.782
-256x48      2.497 / 1.356          1.649 / 1.475          2.501 / 1.365
+256x48      2.497 / 1.356          1.649 / 1.475          2.513 / 1.365
 256x32      3.002 / 1.309          2.055 / 1.502          2.982 / 1.315
 ==========  =====================  =====================  ==================
 

@@ -56,8 +56,8 @@ The GDS is written without time stamps, so a rebuild of the same layout gives
 the same file and the same checksum. The views in ``views/`` are those of
 release 1.1's layout (commit 7f63e78, whose layout is that of commit d9522c1),
 with the func and bist SDC written from the current constraints, which time
-``spi_mosi`` and ``spi_cs_n`` from the falling SCK edge; release 1.1 shipped
-them timed from the rising edge. The GDS has the SHA-256 9a5651b5...,
+``spi_mosi`` from the falling SCK edge and ``spi_cs_n`` 0 to 50 ns after the
+rising edge; release 1.1 shipped both at 0 to 40 ns after the rising edge. The GDS has the SHA-256 9a5651b5...,
 netlist 6c5f1f35... and typical SPEF 58f33b07..., as released (the whole
 list is ``views/crowberry_rx.sha256``, and the release record,
 ``runs/2026-12-26-release-1.1.rst``, gives 1.1's). The checksums of
@@ -204,7 +204,8 @@ SCK high                                          50 ns
 SCK low                                           50 ns
 ``spi_mosi`` change after SCK fall                0 ns      40 ns     each falling SCK edge
 ``spi_cs_n`` change before the next SCK rise      50 ns               only while SCK is low,
-                                                                      timed at the falling edge
+                                                                      timed 0 to 50 ns after
+                                                                      the rising edge
 ``spi_miso`` valid before the next SCK rise       35 ns               launched on the falling
                                                                       edge, so valid 15 ns
                                                                       after it at 10 MHz
@@ -217,8 +218,12 @@ SCK low                                           50 ns
 The 40 ns and 35 ns budgets are the requirement's, and the host rules are
 those of the interface specification, section SPI transactions. A mode 0
 host changes MOSI after the falling SCK edge, so the constraints time
-``spi_mosi`` from that edge, and ``spi_cs_n`` as changing at it (0 ns either
-way).
+``spi_mosi`` from that edge. ``spi_cs_n`` is timed from the rising edge, 0 to
+50 ns, which holds it at least 50 ns before the next rising edge; the
+earliest change is taken at the rising edge, earlier than the host rule
+allows. The MISO flop, the only one on the falling edge, takes its reset from
+``spi_cs_n``, and its recovery is timed one period later, since its first
+falling edge comes after the first rising edge.
 
 ADC bus and asynchronous pins
 -----------------------------

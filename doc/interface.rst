@@ -10,9 +10,9 @@ window. A level interrupt tells the host when a payload is ready or something
 needs attention.
 
 This document describes release 1.2, whose pins and registers are those of
-release 1.1. Its port timing is 1.1's, with ``spi_mosi`` and ``spi_cs_n``
-timed from the falling SCK edge as a mode 0 host drives them. Where 1.1
-behaved differently, the section says so.
+release 1.1. Its port timing is 1.1's, with ``spi_mosi`` timed from the
+falling SCK edge as a mode 0 host drives it and ``spi_cs_n`` at least 50 ns
+before the rising edge. Where 1.1 behaved differently, the section says so.
 
 
 Ports
@@ -62,9 +62,10 @@ Port                     Budget                             Reference
 ``adc_data``,            input delay 2 ns min, 14 ns max    rising ``adc_clk``
 ``adc_frame``
 ``spi_mosi``             input delay 0 ns min, 40 ns max    falling ``spi_sck``
-``spi_cs_n``             input delay 0 ns min and max, so   falling ``spi_sck``
-                         at 10 MHz at least 50 ns before
-                         the next rising edge
+``spi_cs_n``             input delay 0 ns min, 50 ns max,   rising ``spi_sck``; the MISO flop's
+                         so at 10 MHz at least 50 ns        recovery from it one period later
+                         before the next rising edge        (its first falling edge follows the
+                                                            first rising one)
 ``spi_miso``             output delay 35 ns                 ``spi_sck``, launched on the falling edge,
                                                             so 15 ns remain inside the chip
 ``scan_in``              input delay 10 ns                  ``clk`` at 40 ns, shift mode

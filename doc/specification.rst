@@ -24,8 +24,8 @@ receiving until no block or write is in flight, STATUS.queue_depth counts a
 half that fills again while the decoder works on its previous block, and a
 design assertion no longer fires on a legal threshold write. The ECO adds no
 flop and no port, and the pins, pads, timing budgets and register map are
-those of 1.1; the SPI inputs are now timed from the falling SCK edge, as a
-mode 0 host drives them. Where 1.1 behaved differently, the section says so.
+those of 1.1; ``spi_mosi`` is now timed from the falling SCK edge, as a mode
+0 host drives it, and ``spi_cs_n`` at least 50 ns before the rising edge. Where 1.1 behaved differently, the section says so.
 
 
 Units and data flow

@@ -7,10 +7,11 @@ crowberry_rx,cell_area_um2,1.55783e+06
 crowberry_rx,core_area_um2,4.9916e+06
 crowberry_rx,decode_latency_lane_cycles,48148
 crowberry_rx,die_area_um2,8.60836e+06
-crowberry_rx,excepted_endpoints,29000
-crowberry_rx,exceptions,23
+crowberry_rx,excepted_endpoints,29004
+crowberry_rx,exceptions,25
 crowberry_rx,hold_slack_ns,0.079414
 crowberry_rx,max_delays_ns,8.68
+crowberry_rx,multicycles,3
 crowberry_rx,period_ns,8.68
 crowberry_rx,power_mw,69.8539
 crowberry_rx,setup_slack_ns,0.619623

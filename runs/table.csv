@@ -24,3 +24,5 @@ date,stage,record,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-26,release 1.1 run (7f63e78; layout of d9522c1),2026-12-26-release-1.1.rst,0.620,0,0.079,713,0,1557829
 2026-12-26,whole make signoff on a clean clone (0028c7a): base SIGNOFF PASS; ECO electrical fail then out of memory,2026-12-26-eco1.rst,0.620,0,0.079,,0,1557829
 2026-12-26,ECO 1 whole sign-off --record (b21167e): SIGNOFF FAIL on the utilization fault alone,2026-12-26-eco1.rst,0.620,0,0.093,,0,1559179
+2026-12-27,make signoff --record of 4eab886 (working build): base level (1.1 layout with corrected SPI budgets) SIGNOFF PASS,2026-12-27-eco1-mends.rst,0.620,0,0.079,,0,1557829
+2026-12-27,same run: ECO level with the mends; 27 checks passed and none failed when recorded (mutants gatesim goals faults record unfinished),2026-12-27-eco1-mends.rst,0.337,0,0.082,,0,

@@ -1,0 +1,150 @@
+ECO 1 with the mends of 1.1's faults and the SPI budgets
+========================================================
+
+Release 1.2 now also mends three faults of 1.1's RTL (design review R27 to
+R29) and times the SPI inputs from the falling SCK edge (R30). The mends go
+into ECO 1 on the routed chip of 1.1, as ``eco/mends.patch`` and
+``eco/mends-tb.patch`` (``doc/eco1.rst``). This record gives the SPI timing of
+1.1's layout under the corrected constraints, how the ECO's plan came to
+pass its formal checks, and the whole run of both levels.
+
+SPI timing on 1.1's layout
+--------------------------
+
+``constraints/func.sdc`` (which ``bist.sdc`` sources) now sets ``spi_mosi``
+against the falling ``spi_sck`` edge, 0 to 40 ns, and ``spi_cs_n`` at the
+falling edge, 0 ns both ways. The layout of 1.1 is frozen and is rebuilt from
+the constraints it was built with, kept as ``constraints/frozen/func.sdc``: a
+build of the base with the corrected file in its route stage gave a different
+DEF (a91b1ca4... against 4da4ac58...), and with the frozen copy it gives 1.1's
+DEF and GDS (4da4ac58..., 9a5651b5...). ``signoff run
+signoff/crowberry_rx.toml --only slack,electrical -j 4`` on that build of
+commit 43b6e6e: slack 57 of 57, electrical 28 of 28, setup +0.620 ns, hold
++0.067 ns (1.1's release run: +0.079 ns). The SPI paths, worst per mode and
+corner, the same in func and bist:
+
+==========  ====================================  ======================================
+Corner      ``spi_mosi`` setup, to                ``spi_cs_n`` removal, into
+            ``u_spi.word_address[15]``            ``u_spi.miso_q`` (falling-edge flop)
+==========  ====================================  ======================================
+slow        +1.572 ns                             +0.179 ns
+typical     +3.649 ns                             +0.101 ns
+fast        +4.810 ns                             +0.067 ns
+==========  ====================================  ======================================
+
+The removal check is the new worst hold of the chip: ``spi_cs_n`` may change
+at the falling edge that clocks the MISO flop, and its release of the shift
+side's reset reaches that flop 1.35 ns after the edge, against 1.30 ns of
+clock latency at the fast corner, and meets removal by 0.067 ns.
+
+The sign-off command's sdc check holds every SPI input to a minimum input
+delay of 0 ns or less and a maximum of 40 ns or more. ``spi_cs_n`` at the
+falling edge, 0 ns both ways, failed it (early sign-off of the
+placed DEF in a CI rehearsal of 775b5b1); at 0 to 40 ns after the falling edge the path from
+``spi_cs_n`` to the MISO pad's enable missed its 35 ns output budget by 37 ns
+in the ECO's repair stage. The constraint now takes ``spi_cs_n`` 0 to 50 ns
+after the rising edge, which is the host rule's latest change (at least 50 ns
+before the next rising edge), with the earliest change at the rising edge.
+The MISO flop, the only falling-edge flop, takes its reset from
+``spi_cs_n``; its first falling edge after chip select falls comes after the
+first rising edge, so its recovery is taken one period later (multicycle
+setup 2, hold 1). Early sign-off of the placed DEF: sdc 34 of 34, exceptions
+2 of 2. ``signoff run signoff/crowberry_rx.toml --only slack -j 4`` on 1.1's
+layout with these constraints (commit 4eab886): 57 of 57, setup +0.620 ns,
+hold +0.079 ns, as in 1.1's release run. The ``spi_mosi`` paths, worst per
+corner and the same in func and bist: setup +1.572 ns at the slow corner,
++3.649 ns at the typical and +4.810 ns at the fast one, into
+``u_spi.word_address[15]``. No ``spi_cs_n`` path is among the 20 worst of any
+group in either mode.
+
+The ECO's plan
+--------------
+
+With ``mends.patch`` the plan of the first ECO stages (simulated words alone)
+found 52 changed endpoints, the 48 of ECO 1 and the four ``receiving``
+registers, and none for ``queue_depth``: its bits reach ``bus_rdata``
+only at the STATUS address, which 4,096 random patterns of a 16-bit address
+do not meet. Three changes followed, each judged by a formal check:
+
+1. ``make eco-changed`` compares the synthesized netlists before and after
+   the patches with registers paired by name, in one sweep over the compare
+   points (4 s). It lists 56 points: the 52 and ``bus_rdata`` bits 9 to 12.
+   The plan takes its list as well as the words.
+2. ``make eco-paired`` compares the ECO's final netlist with the patched
+   synthesized netlist in the same way. On the first plan with the list it
+   failed on five points (``bus_rdata`` 9 to 12 and ``A_BIST_MEN`` of bank 1
+   A): gates of 1.1 reused because their words matched differed from the new
+   logic at channel page addresses (0x0011) and in one collar state. Reuse
+   was then barred for words with few ones or zeros and for the two groups;
+   copying the register read path whole (248 gates) missed setup by 2.6 ns
+   in the repair stage's extraction, so only the collar is copied whole
+   (``eco/exact.txt``).
+3. Half the patterns now hold every multi-bit register at a value below 32
+   or with its upper bits all 1, named combinational cells (pads, the reset
+   and clock multiplexers) are simulated from their inputs, and the
+   witnesses of ``make eco-changed`` set the first patterns. One more
+   witness, from a failure of ``make eco-paired`` on ``bus_rdata[11]``, is
+   kept in ``eco/witnesses.json``. The plan then has 56 endpoints, 216 new
+   gates and 209 reused nets, and ``make eco-paired`` passes.
+
+Repair on that plan met two tool limits. Its second round, a limit repair on
+macro output pins that no buffer mends, stopped the router with an internal
+error (``LPN-0009``, index out of bounds), so the stage runs one round. With
+the route stage's 0.15 ns setup margin the stage's extraction read +0.233 ns
+and sign-off -0.072 ns, on a path of 1.1 from ``bus_addr[13]`` to
+``bus_rdata[14]`` whose address decode net the new gates load (a
+``nand4_1`` at 73 fF, 1.33 ns slew); with 0.45 ns sign-off's slack check
+passed 57 of 57 (setup +0.464 ns, hold +0.082 ns, commit df7f13d).
+
+Whole run of both levels (4eab886)
+----------------------------------
+
+``make THREADS=8 signoff SIGNOFF_FLAGS="--record -j 5"
+ECO_SIGNOFF_FLAGS="--record -j 5"`` on the working build of commit 4eab886
+(every stage rebuilt by ``make`` from that commit's files; the base's DEF
+4da4ac58... and GDS 9a5651b5... as in 1.1), with an empty ``HOME``. The
+ECO's own checks (``make eco-own-checks``) and then the base's were started
+by hand beside the ECO's sign-off, on the same build, once the base's
+sign-off had ended.
+
+=====================  ========================================================
+Level                  Result
+=====================  ========================================================
+crowberry_rx (1.1)     SIGNOFF PASS, 31 passed (frozen, levels N/A, record wrote
+                       19 figures to ``runs/signoff.csv``). Setup +0.620 ns,
+                       hold +0.079 ns, clock-pin slew 95.3 ps, port skew 0.803
+                       ns, virus power 69.85 mW, IR 4.24 mV (VDD), DRC 0, LVS 26 of
+                       26, gatesim 16 of 16, mutants 27/30 and 16/20
+crowberry_rx-eco1      not ended when this record was written: 27 checks passed
+(1.2)                  (rebuilt, lock, design, size, structure, crossings,
+                       placement, antenna, equiv, grid, bench 17 of 17, frozen
+                       6 of 6, parasitics, electrical, slack 57 of 57,
+                       coverage, corners, exceptions, clocks, sdc,
+                       constrained, rtl, drc, routing, lvs, power, ir, macros),
+                       none failed; mutants, gatesim, goals, faults and record
+                       still running. Its mutants run the 12-run bench, 150 s
+                       of processor time against the base's 77 s
+ECO own checks         all passed (utilization 52.54% beside 52.49% at
+                       freeze, idle ratio 8.2%, scan shift with the guard,
+                       eco-paired, eco-equivalence, eco-unchanged, the enable
+                       checkers on the RTL and both netlists, BIST read paths)
+=====================  ========================================================
+
+Figures of the ECO's level read from its finished checks' reports: worst
+setup +0.337 ns (slow corner, func and bist, ``u_scheduler.current[2]`` to
+``bus_rdata[11]``, a copied STATUS read path), worst hold +0.082 ns (fast
+corner, the removal of ``spi_cs_n`` into the MISO flop), virus power 69.60 mW
+(the sum of its instance table), ``spi_mosi`` setup +1.577 ns at the slow
+corner, +3.652 ns at the typical and +4.811 ns at the fast one, IR 4.22 mV on
+VDD and 3.24 mV on VSS, idle
+cell power 1.624 mW and full-load cell power 19.831 mW
+(``scripts/idle_ratio.py`` in the own checks).
+
+The exceptions check names the new multicycle as needing the project's
+proof or assertion. The assertions of the host rule went into 1.2's SPI host
+model after this run (0594f1d), so this run's bench did not hold them; a
+``resets`` run passes with them, and with a 20 ns half period the first-fall
+assertion fails.
+
+Not run in this session: the ECO's sign-off to its end with ``--record``, a
+release run of 1.2, the kit's extra DRC rules on the ECO's GDS.
