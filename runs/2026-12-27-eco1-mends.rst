@@ -124,6 +124,9 @@ crowberry_rx-eco1      not ended when this record was written: 27 checks passed
                        none failed; mutants, gatesim, goals, faults and record
                        still running. Its mutants run the 12-run bench, 150 s
                        of processor time against the base's 77 s
+base own checks        utilization, signal layers, TopMetal2 spacing and idle
+                       ratio passed; the rest were still running when this
+                       record was written
 ECO own checks         all passed (utilization 52.54% beside 52.49% at
                        freeze, idle ratio 8.2%, scan shift with the guard,
                        eco-paired, eco-equivalence, eco-unchanged, the enable
@@ -148,3 +151,7 @@ assertion fails.
 
 Not run in this session: the ECO's sign-off to its end with ``--record``, a
 release run of 1.2, the kit's extra DRC rules on the ECO's GDS.
+
+``.ci/run`` on a clean clone of e79798b passed 7 of 7 steps in 1,100 s. The
+1.2 bench with the host-rule assertions (``tb/run.sh`` on the patched copy of
+0594f1d) passed all 12 runs.
