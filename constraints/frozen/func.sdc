@@ -1,9 +1,10 @@
 # crowberry_rx functional mode, as the layout of release 1.1 was built with it
 #
 # The layout of 1.1 is frozen, and the flow rebuilds it from these constraints so that it keeps
-# its checksums. They differ from constraints/func.sdc only in the SPI input budgets, which here
-# count from the rising spi_sck edge. Sign-off, the ECO's stages, the timing views and every
-# timing check read constraints/func.sdc.
+# its checksums. They differ from constraints/func.sdc only at the SPI inputs: here spi_mosi and
+# spi_cs_n both take 0 to 40 ns after the rising spi_sck edge, and the MISO flop's recovery has no
+# multicycle. Sign-off, the ECO's stages, the timing views and every timing check read
+# constraints/func.sdc.
 
 # crowberry_rx functional mode
 
