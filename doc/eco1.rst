@@ -105,8 +105,9 @@ Hunks
      - R29
    * - ``tb/crowberry_rx_tb.sv``, ``tb/run.sh`` (``mends-tb.patch``)
      - ``+test=carrier_loss``, ``+test=queue_depth``,
-       ``+test=threshold_writes``; the bench is built with assertions on
-     - R27, R28, R29
+       ``+test=threshold_writes`` (which ends with the energy detector's
+       restart at enable); the bench is built with assertions on
+     - R27, R28, R29, R20
    * - ``tb/spi_master.sv`` (``mends-tb.patch``)
      - assertions of the host rules that the SPI constraints rely on:
        ``spi_cs_n`` changes only with SCK low, SCK rises at least 50 ns and
@@ -289,5 +290,10 @@ patched copy, ``make eco-function``):
 ``+test=threshold_writes``
   Channel 2 in carrier sense, its threshold written down and up again at
   random points of the sample period. Without the mend ``schedule_overrun``
-  fails within the first repeats; with it no assertion fires in 909,444
-  cycles.
+  fails within the first repeats; with it no assertion fires in the run's 924,392
+  cycles. The run then disables channel 2 while it has carrier at threshold
+  4 and enables it again on a silent input. The restart at enable clears the
+  detector, so CH_STATUS must show no carrier and keep the frequency and
+  block count. With ``energy_restart`` held at 0 (a mutant of sign-off's
+  draw) the channel reads carrier and receiving at the enable and a
+  frequency of -1,024 later, and the run fails.

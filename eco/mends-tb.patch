@@ -1,7 +1,7 @@
 diff -ruN a/tb/crowberry_rx_tb.sv b/tb/crowberry_rx_tb.sv
 --- a/tb/crowberry_rx_tb.sv
 +++ b/tb/crowberry_rx_tb.sv
-@@ -1463,9 +1463,176 @@
+@@ -1463,9 +1463,201 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -128,16 +128,19 @@ diff -ruN a/tb/crowberry_rx_tb.sv b/tb/crowberry_rx_tb.sv
 +  // ------------------------------------------------------------------
 +  // test=threshold_writes: the host brings and takes channel 2's carrier
 +  // with threshold writes at random points of the sample period, on a
-+  // steady input and outside any block. The pins show no difference here,
-+  // so this run can fail only through the RTL's schedule_overrun assertion
-+  // and needs a simulator with assertions on.
++  // steady input and outside any block. The registers show no difference
++  // there, so that part fails only through the RTL's schedule_overrun
++  // assertion and needs a simulator with assertions on. The run ends with a
++  // disable and an enable on a silent input.
 +  localparam int THRESHOLD_REPEATS = 256;
 +  localparam real TWO_PI = 6.283185307179586;
 +  localparam logic [31:0] CONFIG_THRESHOLD_30 = {12'h000, SOFT_SHIFT_RESET, 8'd30, 2'b00, SYNC_THRESHOLD_RESET};
 +  localparam logic [31:0] CONFIG_THRESHOLD_100 = {12'h000, SOFT_SHIFT_RESET, 8'd100, 2'b00, SYNC_THRESHOLD_RESET};
++  localparam logic [31:0] CONFIG_THRESHOLD_4 = {12'h000, SOFT_SHIFT_RESET, 8'd4, 2'b00, SYNC_THRESHOLD_RESET};
 +
 +  task automatic test_threshold_writes();
 +    xorshift picker;
++    logic [31:0] disabled_status;
 +
 +    // I = 120 and Q = -80 give an energy level of about 50
 +    power_up();
@@ -169,6 +172,28 @@ diff -ruN a/tb/crowberry_rx_tb.sv b/tb/crowberry_rx_tb.sv
 +    expect_register("threshold_writes: CH_STATUS[2] at the end", channel_status_address(2), 32'h7, 32'h0);
 +    expect_register("threshold_writes: IRQ_STATUS", ADDR_IRQ_STATUS, IRQ_ALL, 32'h0);
 +    $display("threshold_writes: %0d carrier starts by threshold writes", THRESHOLD_REPEATS);
++
++    // Enable after a disable
++    // A disabled channel keeps its detector's average, and the restart at
++    // enable clears it. The channel is disabled with carrier at threshold 4
++    // and enabled again on a silent input, where a stale level would bring
++    // the carrier for about 40 samples and restart the datapath.
++    for (int i = 0; i < 40; i++)
++      adc.send_bits(2, 32'h0, 32);
++    write_register(channel_config_address(2), CONFIG_THRESHOLD_4);
++    wait_clk_cycles(4000);
++    expect_register("threshold_writes: CH_STATUS[2] at threshold 4", channel_status_address(2), 32'h7, 32'h3);
++    write_register(ADDR_CONTROL, 32'h0000_0000);
++    read_register(channel_status_address(2), disabled_status);
++    expect_equal("threshold_writes: CH_STATUS[2] disabled", disabled_status & 32'h7, 32'h0);
++    adc.amplitude[2] = 0.0;
++    wait_clk_cycles(2000);
++    write_register(ADDR_CONTROL, 32'h0000_0004);
++    expect_register("threshold_writes: CH_STATUS[2] enabled on silence", channel_status_address(2), 32'hFFFF_FF07,
++                    disabled_status);
++    wait_clk_cycles(4000);
++    expect_register("threshold_writes: CH_STATUS[2] later on silence", channel_status_address(2), 32'hFFFF_FF07,
++                    disabled_status);
 +  endtask
 +
 +  // ------------------------------------------------------------------
@@ -179,7 +204,7 @@ diff -ruN a/tb/crowberry_rx_tb.sv b/tb/crowberry_rx_tb.sv
    real watchdog_ms = 16.0;
  
    initial begin
-@@ -1473,6 +1640,8 @@
+@@ -1473,6 +1665,8 @@
        test_name = "workload";
      if (test_name == "errors")
        watchdog_ms = 45.0;
@@ -188,7 +213,7 @@ diff -ruN a/tb/crowberry_rx_tb.sv b/tb/crowberry_rx_tb.sv
      #(watchdog_ms * 1.0e6);
      $display("ERROR at %0.1f ns: watchdog expired in test %s", $realtime, test_name);
      $display("BENCH FAIL");
-@@ -1494,6 +1663,9 @@
+@@ -1494,6 +1688,9 @@
        "errors": test_errors();
        "matched": test_matched();
        "scan_guard": test_scan_guard();
