@@ -248,7 +248,7 @@ the slow corner, so the timed path starts at a clock edge that does not clock
 the read. On the ECO's layout the two pins are on one net in all 11 macros.
 Worst setup slack at the slow corner and hold slack at the fast corner, with
 the views' parasitics (``make views`` on 1.1's layout, ``make eco-views`` on
-the ECO's layout, commit 4eab886):
+the ECO's layout, commits 4eab886 and 652ed64, with the same figures):
 
 ==========  =====================  =====================  ==================
 Type        1.1, from ``A_CLK``    1.1, moved to          1.2, from
@@ -290,10 +290,11 @@ patched copy, ``make eco-function``):
 ``+test=threshold_writes``
   Channel 2 in carrier sense, its threshold written down and up again at
   random points of the sample period. Without the mend ``schedule_overrun``
-  fails within the first repeats; with it no assertion fires in the run's 924,392
-  cycles. The run then disables channel 2 while it has carrier at threshold
-  4 and enables it again on a silent input. The restart at enable clears the
-  detector, so CH_STATUS must show no carrier and keep the frequency and
-  block count. With ``energy_restart`` held at 0 (a mutant of sign-off's
-  draw) the channel reads carrier and receiving at the enable and a
-  frequency of -1,024 later, and the run fails.
+  fails within the first repeats; with it no assertion fires in the run's 936,662
+  cycles. The run then disables all four channels while they have carrier
+  at threshold 4 and enables them again on a silent input. The restart at
+  enable clears the detector, so each CH_STATUS must show no carrier and
+  keep the frequency and block count. With ``energy_restart`` held at 0 in
+  channel 0 alone (a mutant of sign-off's draw) channel 0 reads carrier and
+  receiving at the enable and a frequency of -1,024 later, and the run
+  fails.

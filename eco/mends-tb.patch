@@ -1,7 +1,7 @@
 diff -ruN a/tb/crowberry_rx_tb.sv b/tb/crowberry_rx_tb.sv
 --- a/tb/crowberry_rx_tb.sv
 +++ b/tb/crowberry_rx_tb.sv
-@@ -1463,9 +1463,201 @@
+@@ -1463,9 +1463,214 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -140,7 +140,7 @@ diff -ruN a/tb/crowberry_rx_tb.sv b/tb/crowberry_rx_tb.sv
 +
 +  task automatic test_threshold_writes();
 +    xorshift picker;
-+    logic [31:0] disabled_status;
++    logic [31:0] disabled_status [4];
 +
 +    // I = 120 and Q = -80 give an energy level of about 50
 +    power_up();
@@ -175,25 +175,38 @@ diff -ruN a/tb/crowberry_rx_tb.sv b/tb/crowberry_rx_tb.sv
 +
 +    // Enable after a disable
 +    // A disabled channel keeps its detector's average, and the restart at
-+    // enable clears it. The channel is disabled with carrier at threshold 4
-+    // and enabled again on a silent input, where a stale level would bring
-+    // the carrier for about 40 samples and restart the datapath.
-+    for (int i = 0; i < 40; i++)
-+      adc.send_bits(2, 32'h0, 32);
-+    write_register(channel_config_address(2), CONFIG_THRESHOLD_4);
++    // enable clears it. Every channel is disabled with carrier at threshold
++    // 4 and enabled again on a silent input, where a stale level would bring
++    // the carrier for about 40 samples and restart the datapath, which
++    // clears the frequency estimate.
++    write_register(ADDR_CONTROL, 32'h0000_000F | (32'hF << CONTROL_CHANNEL_RESET));
++    for (int ch = 0; ch < 4; ch++) begin
++      adc.amplitude[ch] = adc.amplitude[2];
++      adc.offset_hz[ch] = -DEVIATION_HZ;
++      for (int i = 0; i < 40; i++)
++        adc.send_bits(ch, 32'h0, 32);
++      write_register(channel_config_address(ch), CONFIG_THRESHOLD_4);
++    end
++    write_register(ADDR_CONTROL, 32'h0000_000F);
 +    wait_clk_cycles(4000);
-+    expect_register("threshold_writes: CH_STATUS[2] at threshold 4", channel_status_address(2), 32'h7, 32'h3);
++    for (int ch = 0; ch < 4; ch++)
++      expect_register($sformatf("threshold_writes: CH_STATUS[%0d] at threshold 4", ch), channel_status_address(ch),
++                      32'h7, 32'h3);
 +    write_register(ADDR_CONTROL, 32'h0000_0000);
-+    read_register(channel_status_address(2), disabled_status);
-+    expect_equal("threshold_writes: CH_STATUS[2] disabled", disabled_status & 32'h7, 32'h0);
-+    adc.amplitude[2] = 0.0;
++    for (int ch = 0; ch < 4; ch++) begin
++      read_register(channel_status_address(ch), disabled_status[ch]);
++      expect_equal($sformatf("threshold_writes: CH_STATUS[%0d] disabled", ch), disabled_status[ch] & 32'h7, 32'h0);
++      adc.amplitude[ch] = 0.0;
++    end
 +    wait_clk_cycles(2000);
-+    write_register(ADDR_CONTROL, 32'h0000_0004);
-+    expect_register("threshold_writes: CH_STATUS[2] enabled on silence", channel_status_address(2), 32'hFFFF_FF07,
-+                    disabled_status);
++    write_register(ADDR_CONTROL, 32'h0000_000F);
++    for (int ch = 0; ch < 4; ch++)
++      expect_register($sformatf("threshold_writes: CH_STATUS[%0d] enabled on silence", ch), channel_status_address(ch),
++                      32'hFFFF_FF07, disabled_status[ch]);
 +    wait_clk_cycles(4000);
-+    expect_register("threshold_writes: CH_STATUS[2] later on silence", channel_status_address(2), 32'hFFFF_FF07,
-+                    disabled_status);
++    for (int ch = 0; ch < 4; ch++)
++      expect_register($sformatf("threshold_writes: CH_STATUS[%0d] later on silence", ch), channel_status_address(ch),
++                      32'hFFFF_FF07, disabled_status[ch]);
 +  endtask
 +
 +  // ------------------------------------------------------------------
@@ -204,7 +217,7 @@ diff -ruN a/tb/crowberry_rx_tb.sv b/tb/crowberry_rx_tb.sv
    real watchdog_ms = 16.0;
  
    initial begin
-@@ -1473,6 +1665,8 @@
+@@ -1473,6 +1678,8 @@
        test_name = "workload";
      if (test_name == "errors")
        watchdog_ms = 45.0;
@@ -213,7 +226,7 @@ diff -ruN a/tb/crowberry_rx_tb.sv b/tb/crowberry_rx_tb.sv
      #(watchdog_ms * 1.0e6);
      $display("ERROR at %0.1f ns: watchdog expired in test %s", $realtime, test_name);
      $display("BENCH FAIL");
-@@ -1494,6 +1688,9 @@
+@@ -1494,6 +1701,9 @@
        "errors": test_errors();
        "matched": test_matched();
        "scan_guard": test_scan_guard();
