@@ -267,7 +267,7 @@ kit's Liberty files at the slow (1.08 V, 125 C) and fast corners.
        sign-off slack in the bist mode, the BIST read path report
        (``make bist-read-paths``) on both layouts
      - fixed in ECO 1: both pins on one net in all 11 macros, slack 57 of 57
-       in the ECO's whole run of b21167e (``runs/2026-12-26-eco1.rst``)
+       in the ECO's whole run of 652ed64 (``runs/2026-12-27-eco1-mends.rst``)
    * - R16
      - Every input pad of the kit gives a falling edge of 0.208 ns at ``p2c``
        at the slow corner, whatever its load, so the first trunk stop and the
@@ -315,9 +315,11 @@ kit's Liberty files at the slow (1.08 V, 125 C) and fast corners.
      - low
      - None in 1.1, because the RTL is frozen. ECO 1 opens the gate only on
        a restart or on a valid sample of an enabled channel (R24).
-     - equivalence of the detector's registers, idle power run
+     - equivalence of the detector's registers, idle power run, and the
+       restart at enable in ``+test=threshold_writes``
      - fixed in ECO 1: the detectors' registers load on the edges of 1.1
-       (``make eco-unchanged``), idle cell power 1.621 mW (1.950 mW in 1.1)
+       (``make eco-unchanged``), idle cell power 1.624 mW (1.950 mW in 1.1)
+       in the run of 652ed64
    * - R21
      - The core, rounded down to 591 rows, gives 52.13% utilization before
        the new trunk's cells.
@@ -404,7 +406,7 @@ cycle by cycle in shift, capture and BIST, and at the slow and fast corners.
        changes.
      - sign-off setup and hold in the bist mode at both corners
      - passes: slack 57 of 57 with the bist mode at both corners in the ECO's
-       whole run of b21167e
+       whole run of 652ed64
    * - R26
      - The macro gates still open on ``scan_en``, so in shift the 11 macros
        are clocked at 25 MHz with both enables low. Shift power and drop are

@@ -149,9 +149,113 @@ model after this run (0594f1d), so this run's bench did not hold them; a
 ``resets`` run passes with them, and with a 20 ns half period the first-fall
 assertion fails.
 
-Not run in this session: the ECO's sign-off to its end with ``--record``, a
-release run of 1.2, the kit's extra DRC rules on the ECO's GDS.
-
 ``.ci/run`` on a clean clone of e79798b passed 7 of 7 steps in 1,100 s. The
 1.2 bench with the host-rule assertions (``tb/run.sh`` on the patched copy of
 0594f1d) passed all 12 runs.
+
+Whole run on a clean clone (652ed64)
+------------------------------------
+
+``make THREADS=8 signoff SIGNOFF_FLAGS="--record -j 5"
+ECO_SIGNOFF_FLAGS="--record -j 10"`` on a clean clone of commit 652ed64 with
+an empty ``build``. It rebuilt both levels from synthesis in 16 minutes (the
+base's DEF 4da4ac58... and GDS 9a5651b5... as in 1.1; the ECO's DEF
+f8d545a9... and GDS be7c974c..., as on the working build of 4eab886), ran
+both sign-offs side by side and then every own check on both layouts, and
+exited 0 after 2 hours 22 minutes.
+
+=====================  ========================================================
+Level                  Result
+=====================  ========================================================
+crowberry_rx (1.1)     SIGNOFF PASS, 31 passed (frozen, levels, record N/A;
+                       record wrote 19 figures, equal to those of 4eab886).
+                       Setup +0.620 ns, hold +0.079 ns, virus power 69.85 mW,
+                       IR 4.24 / 3.26 mV, gatesim 16 of 16, mutants 27/30 and
+                       16/20, bench 84 s of processor time
+crowberry_rx-eco1      SIGNOFF PASS, 32 passed (levels, record N/A; record
+(1.2)                  wrote 19 figures). Setup +0.337 ns, hold +0.082 ns,
+                       clock-pin slew 95.6 ps, port skew 0.766 ns, virus power
+                       69.60 mW, IR 4.22 / 3.24 mV, DRC 0, LVS 26 of 26, frozen
+                       6 of 6, bench 17 of 17 (167 s of processor time),
+                       gatesim 24 of 24, mutants 27/30 and 16/20 (5,434 s),
+                       faults 4 of 4, goals 2 of 2
+base own checks        all passed (utilization 52.49%, idle ratio 9.7%, idle
+                       cell power 1.950 mW, scan shift, four-state, IR maps and
+                       spots, power classes, signal layers, TopMetal2 spacing)
+ECO own checks         all passed (utilization 52.54% beside 52.49% at
+                       freeze, idle ratio 8.2%, idle cell power 1.624 mW, full
+                       load 19.831 mW, scan shift with the guard, eco-paired,
+                       eco-equivalence, eco-unchanged, the enable checkers on
+                       the RTL and both netlists, BIST read paths as in the
+                       table of ``doc/eco1.rst``)
+=====================  ========================================================
+
+The ECO level's record differs from that of b21167e where the mends moved
+it: setup +0.337 ns against +0.620 ns (the copied STATUS read path from
+``u_scheduler.current[2]`` to ``bus_rdata[11]``), 25 exceptions and 3
+multicycles with the corrected SPI constraints, and 67,631 synthesized cells
+against 67,234.
+
+A mutant that survived
+----------------------
+
+Seven mutants of the ECO level's draw survived. Six are survivors of the
+base level's draw too, the same change in the same logic
+(``runs/2026-12-25-mutant-survivors.rst``); the base's seventh, an inverted
+bit of the decoder loader's ``word``, was proved equivalent in the ECO's
+draw. The ECO's seventh is new in 1.2's RTL:
+``'!energy_on_d' stuck at 0, in the logic of u_core.u_demod_0.energy_restart``,
+so that an enable no longer restarts the energy detector. A disabled
+channel's detector keeps its average, since its gate is closed, so the
+mutant shows only when a channel is enabled again on a weaker input than it
+had when it was disabled, which no bench run did.
+
+Commit e2e2eb9 ended ``+test=threshold_writes`` with that case on channel 2.
+It failed on a copy of the patched RTL with ``energy_restart`` held at 0 in
+the module, so in all four channels, and passed on the RTL. Sign-off of the
+ECO level alone with ``--record -j 14`` on the same build at e2e2eb9 gave
+SIGNOFF PASS (32 checks, the same figures, 62 minutes), but listed the
+mutant as a survivor again: sign-off mutates one instance, here channel 0's,
+and the run only looked at channel 2.
+
+Commit 923a7e9 disables and enables all four channels. Each is held in
+reset while its threshold is set to 4, enabled on a steady input until it
+has carrier, disabled, and enabled again on a silent input. CH_STATUS of
+each must then read no carrier and keep its frequency and block count. With
+``energy_restart`` held at 0 in channel 0 alone (a copy of ``channel_demod``
+for ``u_demod_0``; ``tb/run.sh threshold_writes``)::
+
+    ERROR at 8050054.0 ns: threshold_writes: CH_STATUS[0] enabled on silence is 0x00000003, expected 0xfcb70000
+    ERROR at 8110724.0 ns: threshold_writes: CH_STATUS[0] later on silence is 0xfc000000, expected 0xfcb70000
+
+With the mutation in every channel all four fail the same way, and on the
+RTL the run passes in 936,662 cycles (5 s of processor time). The sign-off
+command draws its mutants from the RTL, which neither commit changes, so the
+same mutant is drawn again.
+
+ECO level at 923a7e9
+--------------------
+
+``signoff run signoff/crowberry_rx_eco1.toml --record -j 14`` on the build of
+the clean clone, brought to 923a7e9 (``make eco-src`` remade the patched copy;
+synthesis and every layout stage found their inputs unchanged, and the ECO's
+DEF is still f8d545a9...). It took 63 minutes::
+
+    PASS  bench        17 of 17 items passed
+    PASS  mutants      2 of 2 items passed, 3358 s
+    PASS  gatesim      24 of 24 items passed, 3716 s
+    PASS  faults       4 of 4 items passed, 43 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS crowberry_rx-eco1: 32 passed; not applicable: levels, record
+
+Mutant 92 now fails ``+test=threshold_writes`` (``CH_STATUS[0] enabled on
+silence is 0x00000003``), so the control figure is 17 of 20 (85%) and the
+overall 27 of 30 (90%), with the six survivors of the base named above. The
+other figures and the 19 recorded rows equal those of 652ed64's run: setup
++0.337 ns, hold +0.082 ns, virus power 69.60 mW, IR 4.22 mV. The bench took
+120 s of processor time here.
+
+Not run for 923a7e9: the base level's sign-off, whose inputs the two commits
+leave unchanged (they change only ``eco/mends-tb.patch`` and documents), and
+the own checks, which ran on the build of 652ed64. The bench change reaches
+only ``+test=threshold_writes``, which no own check runs.

@@ -26,3 +26,7 @@ date,stage,record,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-26,ECO 1 whole sign-off --record (b21167e): SIGNOFF FAIL on the utilization fault alone,2026-12-26-eco1.rst,0.620,0,0.093,,0,1559179
 2026-12-27,make signoff --record of 4eab886 (working build): base level (1.1 layout with corrected SPI budgets) SIGNOFF PASS,2026-12-27-eco1-mends.rst,0.620,0,0.079,,0,1557829
 2026-12-27,same run: ECO level with the mends; 27 checks passed and none failed when recorded (mutants gatesim goals faults record unfinished),2026-12-27-eco1-mends.rst,0.337,0,0.082,,0,
+2026-12-27,make signoff --record on a clean clone of 652ed64: base level SIGNOFF PASS (31 checks) and every own check passed,2026-12-27-eco1-mends.rst,0.620,0,0.079,,0,1557829
+2026-12-27,same run: ECO level SIGNOFF PASS (32 checks); one mutant survived (energy restart at enable),2026-12-27-eco1-mends.rst,0.337,0,0.082,,0,1560175
+2026-12-27,ECO level sign-off --record of e2e2eb9 (build of 652ed64 with the patched copy remade): SIGNOFF PASS (32 checks); the energy-restart mutant still survived (run checked channel 2 and the mutant is in channel 0),2026-12-27-eco1-mends.rst,0.337,0,0.082,,0,1560175
+2026-12-27,ECO level sign-off --record of 923a7e9 (same build): SIGNOFF PASS (32 checks); mutants 27/30 and 17/20,2026-12-27-eco1-mends.rst,0.337,0,0.082,,0,1560175
