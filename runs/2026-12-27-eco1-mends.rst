@@ -259,3 +259,6 @@ Not run for 923a7e9: the base level's sign-off, whose inputs the two commits
 leave unchanged (they change only ``eco/mends-tb.patch`` and documents), and
 the own checks, which ran on the build of 652ed64. The bench change reaches
 only ``+test=threshold_writes``, which no own check runs.
+
+``.ci/run`` on a clean clone of 66a680a with an empty ``HOME`` passed 7 of 7
+steps in 661 s.
