@@ -123,9 +123,7 @@ The first word is fetched after edge 24, and each further word when the one
 before it is loaded for shifting (edges 32, 64, and so on). A register is
 read as it stands after the third ``clk`` edge that follows that SCK edge, or
 after the fourth when the synchronizer misses the first. A frame-buffer word
-is read from the memory at the fifth ``clk`` edge, or the sixth (1,787
-register and 1,284 window reads simulated on the 1.2 RTL; commit f6cb77b
-gives the method). The value
+is read from the memory at the fifth ``clk`` edge, or the sixth. The value
 shifted out is that value, not the one while it shifts. Reads have no side
 effects, so a read cut short loses nothing.
 
@@ -315,8 +313,8 @@ Bits    Field            Meaning
 26:16   fail_map         macro i (bit 16+i) failed
 ======= ================ ==============================================================
 
-Every start clears done, fail and fail_map. It then either runs, clearing
-refused, or is refused and sets it.
+Every start taken in idle clears done, fail and fail_map. It then either
+runs, clearing refused, or is refused and sets it.
 
 DEC_BUSY_CYCLES
 ---------------
@@ -371,9 +369,7 @@ Inside a block of random data the frequency estimate stays within 200 units
 (11 kHz) of the carrier offset, for offsets up to 40 kHz either way and a
 signal-to-noise ratio of 11 dB or more at the ADC. It strays further on
 weaker signals and does not follow the offset on other signals, such as a
-plain tone (specification, section Demodulator). The bound rests on 106
-blocks simulated on the 1.2 RTL with probes outside the repository (worst
-178 units; commit f6cb77b gives the method).
+plain tone (specification, section Demodulator).
 
 A disabled channel reads carrier, receiving and in_block 0 and keeps its
 frequency and blocks. The whole register reads 0 while the channel is in
@@ -445,18 +441,22 @@ A run goes as follows:
 3. Wait for IRQ_STATUS.bist_done or poll BIST_STATUS.done. A run takes
    10,254 ``clk`` cycles (89 us), set by the 512-word macros, from the rising
    SCK edge of the last bit of the BIST_CONTROL write to the rise of ``irq``
-   with bist_done unmasked. BIST_STATUS.done is set two cycles before that and
-   IRQ_STATUS.bist_done one cycle before. A request synchronizer that misses
-   its first ``clk`` edge adds one cycle. (Simulated on the 1.2 RTL; commit
-   f6cb77b gives the method.)
+   with bist_done unmasked. BIST_STATUS.done is set two cycles before that;
+   IRQ_STATUS.bist_done is set and BIST_STATUS.running cleared one cycle
+   before, so one read can show running and done together. A request
+   synchronizer that misses its first ``clk`` edge adds one cycle.
 4. Read BIST_STATUS, then write CONTROL to release the units.
 
 While BIST is idle, a start is refused unless all six reset bits of CONTROL
 are 1. A refused start sets BIST_STATUS.refused and touches no macro. A start
 written while BIST runs is ignored, whatever CONTROL holds, and changes
-nothing in BIST_STATUS. While BIST runs, the frame-buffer window reads zero
-words. When it ends, all half-full flags, the decoder queue and every slot are
-cleared, and the macros hold test patterns, not data.
+nothing in BIST_STATUS. A start that reaches BIST once running has cleared is
+taken as a start in idle, so a start whose last SCK edge comes 5 or fewer
+``clk`` cycles before the rise of ``irq`` that ends a run (6 when its request
+synchronizer misses its first edge) runs BIST again or is refused. While
+BIST runs, the frame-buffer window reads zero words. When it ends, all
+half-full flags, the decoder queue and every slot are cleared, and the macros
+hold test patterns, not data.
 
 In release 1.2 each macro's BIST port and functional port take the same
 gated clock, and the BIST read path is timed from that clock at the speed

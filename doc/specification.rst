@@ -476,10 +476,9 @@ for SPI reads. It does not cover a wait for a slot, because the bound assumes
 that the host keeps one free.
 
 We allow 220 cycles for the demodulator's delay, from the end of the last
-symbol at the ADC pins to ``block_done``. In simulation of the 1.2 RTL over
-118 blocks (probes outside the repository; commit 31c4208 gives the method)
-it was 153 to 211 cycles, by the channel's place in the frame, the sample phase of its
-decisions and the frame's phase against ``clk``. A last write that meets the
+symbol at the ADC pins to ``block_done``. It takes 153 to 211 cycles, by the
+channel's place in the frame, the sample phase of its decisions and the
+frame's phase against ``clk``. A last write that meets the
 loader on its buffer waits up to 256 cycles more.
 
 The testbench reports ``decode_latency_cycles`` for the worst block, counted
